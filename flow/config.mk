@@ -36,6 +36,7 @@ export MACRO_BAND_GAP = 60
 export MACRO_CHANNEL = 60
 export SRAM_EDGE_GRID = 6.9
 export SRAM_EDGE_OFFSET = 0.8
+export CHANNEL_MOUTH = 60
 # core frozen at RTL freeze: the 45% starting utilization and the 1.3 ratio of that netlist
 export FROZEN_CORE = 2881.90 2216.80
 export DIE_AREA = 0 0 0 0
@@ -84,7 +85,7 @@ export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-export GRT_LAYER_ADJUSTMENT ?= 0.45 0.35 0.1 0.1
+export GRT_LAYER_ADJUSTMENT ?= 0.2 0.2 0.2 0.2
 export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
 export PRE_FILLCELL_TCL = $(PADDING_TCL)
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl

@@ -124,15 +124,17 @@ foreach band $band_fractions {
         [expr {round($right * $die_width * $dbu)}] [$die yMax]
 }
 
-# soft blockages over the channels between rows: the srams' data pins face these channels, and logic placed in
-# them took the tracks that the pin nets need, so global routing overflowed there
-set west_outer [expr {round($west_x * $dbu)}]
-set west_inner [expr {round(($west_x + $macro_width) * $dbu)}]
-set east_inner [expr {round($east_x * $dbu)}]
-set east_outer [expr {round(($east_x + $macro_width) * $dbu)}]
-foreach {low high} [lrange $edges 2 end-2] {
-    foreach {x1 x2} [list $west_outer $west_inner $east_inner $east_outer] {
-        set blockage [odb::dbBlockage_create $block $x1 $low $x2 $high]
-        $blockage setSoft
+# soft blockages at the inner mouths of the channels between rows, where global routing crowds; blockages over
+# the whole channels (run place-6) kept them free but cost 2.9 ns of setup at placement and did not lower the
+# global-route overflow, so only the mouths are kept free
+set mouth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
+if {$mouth > 0} {
+    set west_inner [expr {round(($west_x + $macro_width) * $dbu)}]
+    set east_inner [expr {round($east_x * $dbu)}]
+    foreach {low high} [lrange $edges 2 end-2] {
+        foreach {x1 x2} [list [expr {$west_inner - $mouth}] $west_inner $east_inner [expr {$east_inner + $mouth}]] {
+            set blockage [odb::dbBlockage_create $block $x1 $low $x2 $high]
+            $blockage setSoft
+        }
     }
 }
