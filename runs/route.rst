@@ -190,3 +190,51 @@ overflow, 101 of it on met3, at 4.51 m of wire. met1 demand fell from 189,826 (g
 
 Its congestion report kept only the last pass, so where the overflow lies was not read. No repair, antenna step or
 detailed route followed.
+
+route-2: the detailed route of grt-4 past its third pass
+---------------------------------------------------------
+
+route-1 had been stopped after three passes. route-2 ran the detailed router again on the database of grt-4
+(commit 5d137f7) in a session of its own, 10 threads, with a violation report after every pass. The first three
+passes gave the same counts as route-1 with 14 threads (76,439, 60,427, 57,404), so the thread count does not change
+the result. The fourth pass, the first that reroutes only around violations, fell to 17,765::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3
+    Cut Spacing         17      0      6      0      1      0
+    Metal Spacing        0   5112      0    808      0     48
+    Min Hole             0      5      0      1      0      0
+    Short                0  10519      1   1186      0     61
+
+The report after the second pass placed the met1 violations over all of the logic, in proportion to its density,
+with the most (up to 620 in a 100 um square) in the time-surface logic at y = 400 to 700 um; the channels and
+the SRAM edges held few. The stall of route-1 was the router's first passes, not a route that could not close,
+so route-2 was stopped after its fourth pass to give the cores to the flow's own detailed route (route-3).
+
+place-7, cts-7 and grt-11: the flow of grt-4 again
+---------------------------------------------------
+
+Commit e6b304d returns the flow to the settings of grt-4: soft blockages only 60 um into the channel mouths and an
+even 0.2 derate on met1 to met4, with what was added since (the ``test_mode`` buffer, slew and capacitance margins
+of 20%). Rebuilt from the floorplan (own report script, ``func``, ss, placement parasitics unless said):
+
+=======  ================  ===============  ===============  ===============
+run      setup ss (ns)     hold ss (ns)     setup ff (ns)    hold ff (ns)
+=======  ================  ===============  ===============  ===============
+place-7  +0.57             +0.45            --               --
+cts-7    +0.08             +0.20            +4.00            +0.06
+=======  ================  ===============  ===============  ===============
+
+``shift`` after the tree: +9.79 ns at ss. The latest clock sink at ss arrives at 6.73 ns.
+
+Global routing (grt-11) ended its extra passes without overflow at 4.40 m of wire::
+
+    met1            941119        190278           20.22%             0 /  0 /  0
+    met2            868069        164625           18.96%             0 /  0 /  0
+    met3            617787         71123           11.51%             0 /  0 /  0
+    met4            288972         47289           16.36%             0 /  0 /  0
+    Total          2715947        473315           17.43%             0 /  0 /  0
+
+Repair on global-route parasitics started at -1.255 ns (a clock gate's enable) and ended at +0.003 ns, with 410
+buffers for transitions and 123 for hold (hold margin 0.1 ns); the flow's report then reads +0.10 ns of hold at ff. Antenna repair placed 4,935 diodes in five rounds
+and left one net in violation, for the detailed router's own check. The transition check of the global-route
+report still shows a worst slack of -0.26 ns against the 1 ns limit.
