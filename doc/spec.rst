@@ -381,8 +381,8 @@ macros                 two columns of four, 683.1 x 416.54 um each, between the 
                        x = 1,858.86 um
 channels               107.9 to 114.8 um under and over every macro row (at least 60 um), since the data pins are
                        on the south (port 0) and north (port 1) edges; each macro's top edge 0.8 um above a
-                       multiple of 6.9 um; a soft placement blockage over every channel between rows, so
-                       that its tracks are left to the SRAM pin nets
+                       multiple of 6.9 um; soft placement blockages 60 um into each channel's inner mouth,
+                       where global routing crowds (blockages over whole channels cost 2.9 ns of setup)
 halo                   rows stop 10 um short of every SRAM side, because the routing cell that an SRAM edge
                        crosses has no vertical tracks and a cell placed in it could not be reached
 logic                  the centre channel between the columns: time-surface logic at rows 1 and 2, lanes

@@ -87,7 +87,10 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GRT_LAYER_ADJUSTMENT ?= 0.2 0.2 0.2 0.2
 export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
-export PRE_FILLCELL_TCL = $(PADDING_TCL)
+# ECO on the routed block before filler placement: repair on extracted parasitics, changed nets routed again
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN = 0.05
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl
 
 # antennas: own repair with margin after global routing, the flow's own after detailed routing
