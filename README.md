@@ -141,8 +141,11 @@ Open:
   modes at every corner is open. On the clock-tree database of cts-3, `signoff run --only` passed equiv, rtl,
   gatesim, structure, crossings, placement, macros and grid.
 - Clock skew with extracted parasitics, the rule scripts and the final floorplan check on the routed design.
-- Two mutant survivors that no run catches (28 of 30 caught, 20 of 20 in control logic, commit 1ccad3c): the sweep
-  limit raised from 32 to 36 pending steps, which changes only timing that the interface leaves free, and an
-  inverted bit of the filter's held drop count, which toggles an even number of times before the record takes it, so
-  no output shows it.
+- Two mutant survivors that no run catches (28 of 30 caught, 20 of 20 in control logic; the same at commit 983d693,
+  where coverage was 99.65% of lines and 98.32% of branches). The sweep limit raised from 32 to 36 pending steps
+  writes an event back up to 20 cycles earlier after eight or more time-high advances in a row, which the
+  specification leaves free, because it bounds the sweep only at one step a cycle. An inverted bit of the filter's
+  held drop count toggles an even number of times before the record takes it, so no output shows it. The bench may
+  not reach inside the design (sign-off's design check refuses it), and the mutant netlist keeps none of these
+  registers' names, so an assertion on internal state is no way out.
 - The block is flat, so sign-off's flat timing across a hierarchy does not apply.
