@@ -87,8 +87,13 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GRT_LAYER_ADJUSTMENT ?= 0.2 0.2 0.2 0.2
 export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
-# ECO on the routed block before filler placement: repair on extracted parasitics, changed nets routed again
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+# detailed routing is bounded to five passes in this first full pass, so that a GDS and a whole sign-off run exist:
+# the route of grt-11 fell from 77,137 to 1,862 violations in nine passes (route-3) and slowed to about a quarter
+# less a pass, on the time-surface logic between the first two SRAM rows
+export DETAILED_ROUTE_END_ITERATION = 5
+export PRE_FILLCELL_TCL = $(PADDING_TCL)
+# the ECO stage (flow/eco.tcl, for PRE_FILLCELL_TCL) waits for a route without violations, because its own detailed
+# route would otherwise spend its passes on the old violations
 export ECO_SETUP_MARGIN = 0.0
 export ECO_HOLD_MARGIN = 0.05
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl

@@ -238,3 +238,29 @@ Repair on global-route parasitics started at -1.255 ns (a clock gate's enable) a
 buffers for transitions and 123 for hold (hold margin 0.1 ns); the flow's report then reads +0.10 ns of hold at ff. Antenna repair placed 4,935 diodes in five rounds
 and left one net in violation, for the detailed router's own check. The transition check of the global-route
 report still shows a worst slack of -0.26 ns against the 1 ns limit.
+
+route-3: the flow's detailed route of grt-11
+--------------------------------------------
+
+The flow's own detailed route of grt-11 (commit e6b304d, 14 threads) ran nine passes in 2 h 12 min before it was
+stopped, because at its rate it could not end within the session:
+
+=====  ==========  ========  =====  ==========  ========
+pass   violations  minutes   pass   violations  minutes
+=====  ==========  ========  =====  ==========  ========
+0      77,137      19.6      5      4,416       9.2
+1      61,931      18.7      6      3,053       7.5
+2      57,987      19.2      7      2,439       7.5
+3      18,022      16.2      8      1,862       14.1
+4      6,646       9.1       --     --          --
+=====  ==========  ========  =====  ==========  ========
+
+From the fourth pass on, each pass removed only a quarter to a third of what was left. The report after the fifth
+pass puts 4,100 of its 4,416 violations (met1 shorts and spacing, some met2) in one place: the centre channel at
+x = 1,300 to 1,900 um and y = 300 to 800 um, the time-surface logic between the first two SRAM rows, with up to 1,021
+in a 100 um square. The nets with the most markers are buffer trees there (one net has 115 pins) and the gathered
+tile words (``u_ts.gathered``). The rest of the block was nearly clean.
+
+The route is therefore limited by that region's density, not by the channels or the SRAM edges, and the first full
+pass (route-4) bounds the detailed route to five passes so that a GDS and a whole sign-off run exist while the
+region is relieved.
