@@ -75,7 +75,11 @@ proc ::eco_changed_nets {before} {
 }
 
 proc ::eco_detailed_route {} {
-    detailed_route -output_drc $::eco_drc -verbose 1
+    set passes {}
+    if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+        set passes [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+    }
+    detailed_route -output_drc $::eco_drc -verbose 1 {*}$passes
 }
 
 ::eco_extract
