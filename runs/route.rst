@@ -264,3 +264,33 @@ tile words (``u_ts.gathered``). The rest of the block was nearly clean.
 The route is therefore limited by that region's density, not by the channels or the SRAM edges, and the first full
 pass (route-4) bounds the detailed route to five passes so that a GDS and a whole sign-off run exist while the
 region is relieved.
+
+route-4: five passes, then the flow's antenna rounds
+----------------------------------------------------
+
+route-4 is the flow of commit 608f2d8 (detailed route bounded to passes 0 to 5). The passes repeated route-3
+exactly, ending at 4,416 violations after 87 minutes. The flow's antenna repair after detailed routing
+(MAX_REPAIR_ANTENNAS_ITER_DRT at its default of 5) then found 149 violations, placed 298 diodes and routed again
+with the same bound. Each round reopened the region and ended worse than the first route:
+
+=====  =================  ======  ===========================
+round  antenna violations diodes  violations, first to last
+=====  =================  ======  ===========================
+1      149                298     17,996 to 7,407
+2      --                 124     11,885 to 9,209
+3      --                 52      11,336 to 10,940 (stopped)
+=====  =================  ======  ===========================
+
+The run was stopped in its third round, so no 5_2_route.odb, GDS or sign-off run came from it. A bounded route
+followed by antenna rounds does not serve while the time-surface region is this crowded: each round reroutes the
+diode nets through the same region and its first passes rip up what the earlier route had cleaned.
+
+hot-1: lower density over the time-surface logic
+-------------------------------------------------
+
+A trial placement (scratch flow, commit 608f2d8 plus a partial placement blockage of 40% over x = 1,322 to
+1,859 um, y = 300 to 800 um, from ``create_blockage -max_density``) lowered the cell density there from 40 to 51%
+to 5 to 22% in 100 um squares after global placement, and pushed that logic into the row-1 to row-2 channel of the
+west column (13 to 29%) and above y = 800 um. Legalization then failed (DPL-0036), so no timing or global route
+of it was read. The blockage as set was far too strong. A milder limit, or cell padding on the gather logic only,
+is the next trial.
