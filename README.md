@@ -14,11 +14,11 @@ own floorplan, power-grid, scan, clock-tree and repair hooks.
 channels between SRAM rows are kept free of logic by soft blockages, and the keep-out is the empty lower left
 corner.*
 
-The design is **not signed off**. The flow of commit 5d137f7 reached a global route without overflow (grt-4) and a
-first detailed route, which was stopped with 57,404 violations after three passes (route-1). The committed flow
-(commit 949fc8a) derates the lower layers to relieve met1 and keeps the channels between SRAM rows free of logic; it
-stops at global routing with 404 overflow (grt-9). The GDS, the hand-off views and a whole sign-off run on a routed
-design are open (see Closed and open).
+The design is **not signed off**. The committed flow (commit 608f2d8) routes globally without overflow (grt-11,
+setup +0.003 ns after repair on global-route parasitics). Its detailed route falls from 77,137 violations to 1,862
+in nine passes (route-3) but then slows to a quarter a pass, with nearly all that is left in the time-surface logic
+between the first two SRAM rows. No detailed route has finished, so the GDS, the hand-off views and a whole
+sign-off run on a routed design are open (see Closed and open).
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ design are open (see Closed and open).
 |---|---|---|---|
 | sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | bench run `workload` on RTL, commit 70d1154 |
 | latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | bench run `latency` on RTL, commit 70d1154 |
-| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.002 ns after repair on global-route parasitics (not extracted); -0.20 ns after the tree in the committed flow | grt-4, commit 5d137f7; cts-6, commit 949fc8a |
+| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.003 ns after repair on global-route parasitics (not extracted); +0.08 ns after the tree (placement parasitics) | grt-11, cts-7, commit e6b304d |
 | setup at placement (plan) | at least -0.67 ns | -2.21 ns with the channels kept free (missed); +0.72 ns with 60 um mouth blockages | place-6, commit 949fc8a; place-4, commit 5d137f7 |
 | hold at ss; hold at ff | slack at least 0 | +0.19 ns at ss, +0.07 ns at ff after the tree (placement parasitics); +0.055 ns over both corners after repair on global-route parasitics | cts-4, grt-4 |
 | `shift` mode setup | slack at least 0 | +9.94 ns at ss after the tree | cts-4 |
@@ -40,7 +40,7 @@ design are open (see Closed and open).
 | mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | `signoff run --only mutants`, commit 1ccad3c |
 | cells (LANES = 2) | planned 68,000 | 73,774 after synthesis | place-3 |
 | die area (frozen at RTL freeze) | from 45% utilization and 1.3:1 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | place-4 |
-| global route overflow | 0 | 0 with even 0.2 layer derates (grt-4, commit 5d137f7); 404 in the committed flow (grt-9, commit 949fc8a) | grt-4, grt-9 |
+| global route overflow | 0 | 0 in the committed flow (grt-11, commit e6b304d) | grt-11 |
 
 ## Documents
 
@@ -123,14 +123,16 @@ Closed:
 
 Open:
 
-- Detailed routing. route-1 (after grt-4) was stopped after three passes with 57,404 violations, 41,495 of them
-  met1 shorts, while met3 and met4 were little used. Derating the lower layers for global routing (grt-6, grt-7)
-  overflowed in the time-surface logic between the first two SRAM rows, where the placer had packed the logic at
-  its 0.55 target density. Spreading the placement to a density of 0.40 (place-5) made the wires longer and moved
-  the overflow into the channels between SRAM rows (2,485, grt-8). place-6 returns to 0.55 with soft blockages over
-  every channel between rows, which leaves the channels to the SRAM pin nets but costs setup at placement (-2.21 ns
-  on the membrane products, against -0.67 ns planned; -0.20 ns after the tree) and still overflows by 404, over
-  the north channel and the top edges of the row-4 SRAMs (grt-9). runs/route.rst has the figures.
+- Detailed routing. The flow's route of grt-11 (route-3) fell to 1,862 violations in nine passes and 2 h 12 min,
+  then slowed to a quarter a pass; the rest lies in the time-surface logic at x = 1,300 to 1,900 um, y = 300 to
+  800 um, on mux-select buffer trees of up to 115 pins and the gathered tile words. A route bounded to six passes
+  with the flow's antenna rounds after it (route-4) reopened that region in every round (4,416, then 7,407, 9,209
+  and 10,940) and was stopped. The flow keeps the bound (DETAILED_ROUTE_END_ITERATION = 5), which only suits a
+  region that routes. Next: relieve that region's density (hot-1, a 40% partial blockage, was far too strong and
+  failed legalization), judged at global route with met1 derated to 0.45, then route without a bound.
+- The ECO stage (flow/eco.tcl) is written and was tried on the global-route database of grt-4 with estimates in
+  place of extraction (transition misses 197 to 13, capacitance misses 37 to 0); it is not in the flow until a
+  route finishes clean, because its own detailed route would spend its passes on the old violations.
 - 21 of the 856 nets on SRAM pins detour by more than 100 um in global routing, most of them on `dout1` pins of the
   top edges, where the routing cells have almost no vertical capacity; after repair, some of these exceed the SRAM
   outputs' 0.03 pF limit. Moving the routing grid made it worse (grt-5).
