@@ -10,9 +10,9 @@ own floorplan, power-grid, scan, clock-tree and repair hooks.
 
 ![Global placement of the full block, run place-6 (commit 949fc8a): eight SRAMs in two columns with rows cut short around them, logic in the centre channel, the channels between rows kept free, met4 and met5 straps](runs/placed_949fc8a.png)
 
-*Global placement of run place-6 (commit 949fc8a). Purple: SRAMs; blue: logic; orange: met4 and met5 straps. The
-channels between SRAM rows are kept free of logic by soft blockages, and the keep-out is the empty lower left
-corner.*
+*Global placement of run place-6 (commit 949fc8a, which kept the channels between SRAM rows free by soft blockages;
+the flow since commit e6b304d blocks only their 60 um mouths). Purple: SRAMs; blue: logic; orange: met4 and met5
+straps. The keep-out is the empty lower left corner.*
 
 The design is **not signed off**. The committed flow (commit 608f2d8) routes globally without overflow (grt-11,
 setup +0.003 ns after repair on global-route parasitics). Its detailed route falls from 77,137 violations to 1,862
