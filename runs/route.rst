@@ -208,7 +208,16 @@ the result. The fourth pass, the first that reroutes only around violations, fel
 The report after the second pass placed the met1 violations over all of the logic, in proportion to its density,
 with the most (up to 620 in a 100 um square) in the time-surface logic at y = 400 to 700 um; the channels and
 the SRAM edges held few. The stall of route-1 was the router's first passes, not a route that could not close,
-so route-2 was stopped after its fourth pass to give the cores to the flow's own detailed route (route-3).
+and route-2 was meant to be stopped after its fourth pass. The stop reached only the wrapper, and the router ran
+on beside route-3 and route-4 for 6 h 43 min (sharing the cores) until it was found and stopped in its 25th pass.
+It kept converging::
+
+    passes 0-7    76,439  60,427  57,404  17,765  7,044  4,243  3,171  2,585
+    passes 8-15   1,962   1,443   808     483     390    336    303    284
+    passes 16-23  245     245     193     171     115    113    93     92
+
+So the placement of grt-4 does route to under a hundred violations without a pass limit, given time; its tail
+slows to a few violations a pass.
 
 place-7, cts-7 and grt-11: the flow of grt-4 again
 ---------------------------------------------------

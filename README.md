@@ -129,7 +129,9 @@ Open:
   with the flow's antenna rounds after it (route-4) reopened that region in every round (4,416, then 7,407, 9,209
   and 10,940) and was stopped. The flow keeps the bound (DETAILED_ROUTE_END_ITERATION = 5), which only suits a
   region that routes. Next: relieve that region's density (hot-1, a 40% partial blockage, was far too strong and
-  failed legalization), judged at global route with met1 derated to 0.45, then route without a bound.
+  failed legalization), judged at global route with met1 derated to 0.45, then route without a bound. Note that
+  the unbounded route of grt-4 (route-2, same settings, run beside the others) did keep converging, to 92
+  violations after 24 passes in 6 h 43 min, so an unbounded route with the cores to itself is the other way on.
 - The ECO stage (flow/eco.tcl) is written and was tried on the global-route database of grt-4 with estimates in
   place of extraction (transition misses 197 to 13, capacitance misses 37 to 0); it is not in the flow until a
   route finishes clean, because its own detailed route would spend its passes on the old violations.
