@@ -87,10 +87,13 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GRT_LAYER_ADJUSTMENT ?= 0.2 0.2 0.2 0.2
 export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
-# detailed routing is bounded to five passes in this first full pass, so that a GDS and a whole sign-off run exist:
-# the route of grt-11 fell from 77,137 to 1,862 violations in nine passes (route-3) and slowed to about a quarter
-# less a pass, on the time-surface logic between the first two SRAM rows
-export DETAILED_ROUTE_END_ITERATION = 5
+# detailed routing runs to the router's own end (no pass bound): a bound of five passes left 4,416 violations on
+# the time-surface logic between the first two SRAM rows (route-3), and the unbounded route of grt-4 was still
+# falling after 24 passes (route-2)
+# no antenna rounds after detailed routing: each reruns the router's first passes over the whole block, and on a
+# route with violations left they reopened the time-surface region every round (route-4); the repair after global
+# routing keeps its margin, and the flow's check after routing reports what is left
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FILLCELL_TCL = $(PADDING_TCL)
 # the ECO stage (flow/eco.tcl, for PRE_FILLCELL_TCL) waits for a route without violations, because its own detailed
 # route would otherwise spend its passes on the old violations
