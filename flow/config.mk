@@ -87,9 +87,11 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GRT_LAYER_ADJUSTMENT ?= 0.2 0.2 0.2 0.2
 export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
-# detailed routing runs to the router's own end (no pass bound): a bound of five passes left 4,416 violations on
-# the time-surface logic between the first two SRAM rows (route-3), and the unbounded route of grt-4 was still
-# falling after 24 passes (route-2)
+# detailed routing is bounded to passes 0 to 7, so that the first full pass reaches a GDS and a whole sign-off run
+# within a session: the unbounded route of grt-11 (route-5) fell to 2,439 violations by pass 7 (86 minutes), then
+# to 335 by pass 13 (2 h 52 min), each later pass waiting on one worker in the time-surface region, where the
+# antenna diodes after global routing crowd up to 250 to a 100 um square (runs/, record route-5)
+export DETAILED_ROUTE_END_ITERATION = 7
 # no antenna rounds after detailed routing: each reruns the router's first passes over the whole block, and on a
 # route with violations left they reopened the time-surface region every round (route-4); the repair after global
 # routing keeps its margin, and the flow's check after routing reports what is left
