@@ -273,7 +273,8 @@ test-rules:
 
 # the whole pass: every stage from a clean checkout to the routed GDS and its views, then the sign-off command
 # and the own scripts; every step runs, and the pass fails if any of them failed
-OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails rules test-rules check-floorplan
+OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails rule-clock-layers rule-cell-padding rule-band-wires \
+    clock-skew test-rules check-floorplan
 
 .PHONY: signoff signoff-run own-checks
 signoff: views

@@ -44,6 +44,8 @@ grt-11    e6b304d    global route           --        +0.00       0.00        +0
 route-3   e6b304d    detailed route, stop   --        --          --          --         0         1,862   --
 route-4   608f2d8    detailed route, stop   --        --          --          --         0         10,940  --
 hot-1     608f2d8    detailed place, failed --        --          --          --         --        --      --
+route-5   a2a938e    detailed route, stop   --        --          --          --         0         335     --
+route-6   3812960    final, GDS, sign-off   --        -1.30       -9.51       -0.01 ff   0         2,439   --     
 ========  =========  =====================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records
@@ -55,5 +57,5 @@ Records
 * ``placement.rst``: place-1 to place-3, ci-1 and ci-2, the worst paths and the changes between them.
 * ``clock_tree_and_route.rst``: cts-1 and grt-1, the stock tree's skew and the global route that did not converge.
 * ``clock_tree.rst``: cts-2, the project's own step after the stock tree, and its skew.
-* ``route.rst``: grt-2 to grt-11, place-5 to place-7, cts-5 to cts-7, route-1 to route-4, hot-1, the overflow at the SRAM edges, the rows cut short of the SRAMs, the
+* ``route.rst``: grt-2 to grt-11, place-5 to place-7, cts-5 to cts-7, route-1 to route-6, hot-1, the overflow at the SRAM edges, the rows cut short of the SRAMs, the
   stalled detailed route and the layer derates.

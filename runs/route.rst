@@ -303,3 +303,74 @@ to 5 to 22% in 100 um squares after global placement, and pushed that logic into
 west column (13 to 29%) and above y = 800 um. Legalization then failed (DPL-0036), so no timing or global route
 of it was read. The blockage as set was far too strong. A milder limit, or cell padding on the gather logic only,
 is the next trial.
+
+route-5: the unbounded route of grt-11
+--------------------------------------
+
+route-5 is the flow of commit a2a938e: no pass bound and no antenna rounds after detailed routing, on the database
+of grt-11, with 13 threads and the machine to itself. Its passes repeated route-3 exactly up to pass 8, and went on:
+
+=====  ==========  ========  =====  ==========  ========
+pass   violations  minutes   pass   violations  minutes
+=====  ==========  ========  =====  ==========  ========
+0      77,137      12.7      7      2,439       8.1
+1      61,931      11.6      8      1,862       11.9
+2      57,987      12.7      9      1,577       15.2
+3      18,022      17.5      10     743         15.4
+4      6,646       8.5       11     414         16.4
+5      4,416       7.3       12     366         14.0
+6      3,053       7.9       13     335         12.6
+=====  ==========  ========  =====  ==========  ========
+
+From pass 9 on, each pass spent about ten of its minutes with one thread busy (load average 1.0 on 15 cores):
+the passes wait on the workers of the time-surface region. The route was stopped after pass 13 (2 h 52 min),
+since at 10% a pass it could not end within the session, and the detailed router cannot hand over a database
+before its last pass.
+
+The report after pass 10 (743 violations: met1 shorts 407, met1 spacing 223, met2 shorts 78, met2 spacing 32)
+puts all of them in nine 100 um squares at x = 1,300 to 1,700 um, y = 400 to 800 um, with 174 in the square at
+x = 1,500, y = 600. Read against the global-route database (scripts under build/, not committed):
+
+* that square holds 250 antenna diodes and 66% cell area; its neighbours at x = 1,600 and 1,700 hold 110 and
+  102 diodes. The diodes of the square sit on 50 nets;
+* the nets with the most diodes (9 to 15 each) are two-pin nets from repair buffers into single ``o21ai_0``
+  inputs of the gather logic, whose drivers sit in or near the west column's channel between the first two SRAM
+  rows (x = 1,160 to 1,220 um) and run 360 um east or more, some by a detour (``net19735``: a ``buf_16`` at x = 681, y = 1,072 um into an ``o21ai_0`` at
+  x = 1,594, y = 626 um, 15 diodes);
+* the repair after global routing found 1,316 violations, put 585 jumpers first and then 3,526 diodes in its
+  first round, 4,935 diodes over five rounds (grt-11).
+
+So what the router cannot finish is the pin crowding that the antenna repair leaves at the end of long nets into
+tiny gates, not the logic's own density (37% cell area over the whole region). The cure belongs before routing:
+buffer the long nets near their sinks, so that no segment needs diodes, and keep the source logic out of the far
+channel.
+
+route-6: the first full pass to a GDS and a whole sign-off run
+--------------------------------------------------------------
+
+route-6 is the flow of commit 3812960 on the database of grt-11: detailed route bounded to passes 0 to 7 (14
+threads, 97 minutes, the same passes as route-3 and route-5, ending at 2,439 violations), no antenna rounds after
+it (151 nets left over the ratio, by the flow's own check), filler, metal fill, the final report with extraction
+(400 s) and the GDS merge; then ``make views`` (hand-off views, 4 minutes). The flow's final report read setup
+-0.60 ns (worst slack over its corners) and a clk period of at least 13.93 ns.
+
+The whole sign-off run (``signoff run signoff/stanger_et.toml -j 8 --record``) on that database passed lock,
+design, size, bench, coverage, structure, equiv, crossings, gatesim, grid, placement, parasitics, macros,
+corners, mutants, exceptions, constrained, sdc, power, ir and rtl, and failed:
+
+===========  ===============================================================================================
+check        what failed
+===========  ===============================================================================================
+routing      met1 shorts 1,260, met1 spacing 639, met2 shorts 223, met2 spacing 125, met3 16 + 7, cuts 5;
+             508 shorted net pairs; all in the time-surface region
+lvs          111 shorts, the same region
+antenna      151 nets, worst ratio 667 against 400 (met1)
+electrical   slew: 197 pins over 1 ns at ss (worst 1.77 ns), 15 at tt; capacitance: 8 to 11 SRAM ``dout1``
+             pins over 27.56 fF (worst 91.86 fF at ss)
+slack        setup at ss in ``func``: -1.296 ns, 48 of 10,824 endpoints, -9.51 ns in all, worst into a clock
+             gate's enable; hold at ff: -0.010 ns on one scan path, in ``func`` and ``shift``
+clocks       clock slew at tt: 687 ps against 150 ps at 146 of 5,168 clock pins
+===========  ===============================================================================================
+
+Every one of these stands in signoff/pending with its figure and cause. The figures are from build/signoff/full
+of this run; the drc check and the record had not ended when this record was written.

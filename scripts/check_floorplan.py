@@ -268,14 +268,20 @@ def shape_layers(box):
 
 
 def wire_shapes(wire):
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    shape = odb.dbShape()
+    # the wire's segments by layer; vias are left out
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
     found = []
-    while decoder.next(shape):
-        layer = shape.getTechLayer()
-        if layer:
-            found.append((layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                continue
+            layer = shape.getTechLayer()
+            if layer:
+                found.append((layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
     return found
 
 

@@ -13,7 +13,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
-SRAM_MODEL = ROOT / "scripts/four_state/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+SRAM_MODEL = ROOT / "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 SHIFT_PERIOD_NS = 40
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 

@@ -14,11 +14,12 @@ own floorplan, power-grid, scan, clock-tree and repair hooks.
 the flow since commit e6b304d blocks only their 60 um mouths). Purple: SRAMs; blue: logic; orange: met4 and met5
 straps. The keep-out is the empty lower left corner.*
 
-The design is **not signed off**. The committed flow (commit 608f2d8) routes globally without overflow (grt-11,
-setup +0.003 ns after repair on global-route parasitics). Its detailed route falls from 77,137 violations to 1,862
-in nine passes (route-3) but then slows to a quarter a pass, with nearly all that is left in the time-surface logic
-between the first two SRAM rows. No detailed route has finished, so the GDS, the hand-off views and a whole
-sign-off run on a routed design are open (see Closed and open).
+The design is **not signed off**. The first full pass (run route-6, flow of commit 3812960) reaches a routed GDS,
+the hand-off views and a whole `signoff run` in both modes at every corner: the detailed route is bounded to
+passes 0 to 7 and leaves 2,439 router violations in the time-surface logic between the first two SRAM rows, so
+sign-off's routing, lvs, antenna, electrical, slack (setup -1.296 ns at ss) and clocks checks fail; each stands in
+signoff/pending with its figure and cause. The unbounded route of the same database (route-5) reached 335
+violations after 14 passes and was stopped (see Closed and open).
 
 ## Targets and results
 
@@ -26,13 +27,13 @@ sign-off run on a routed design are open (see Closed and open).
 |---|---|---|---|
 | sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | bench run `workload` on RTL, commit 70d1154 |
 | latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | bench run `latency` on RTL, commit 70d1154 |
-| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.003 ns after repair on global-route parasitics (not extracted); +0.08 ns after the tree (placement parasitics) | grt-11, cts-7, commit e6b304d |
+| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | -1.296 ns, 48 endpoints (sign-off, extracted, bounded route); +0.003 ns after repair on global-route parasitics | route-6, commit 3812960; grt-11, commit e6b304d |
 | setup at placement (plan) | at least -0.67 ns | -2.21 ns with the channels kept free (missed); +0.72 ns with 60 um mouth blockages | place-6, commit 949fc8a; place-4, commit 5d137f7 |
-| hold at ss; hold at ff | slack at least 0 | +0.19 ns at ss, +0.07 ns at ff after the tree (placement parasitics); +0.055 ns over both corners after repair on global-route parasitics | cts-4, grt-4 |
+| hold at ss; hold at ff | slack at least 0 | -0.010 ns at ff on one scan path (sign-off, extracted); +0.10 ns at ff after repair on global-route parasitics | route-6; grt-11 |
 | `shift` mode setup | slack at least 0 | +9.94 ns at ss after the tree | cts-4 |
 | core-clock skew | at most 0.6 ns | 1.595 ns at ss and 0.563 ns at ff from `scripts/clock_skew.tcl` without wire parasitics; not yet measured with extracted parasitics | cts-4, commit 5d137f7 |
 | static IR drop | at most 3% a rail | 0.9% by hand estimate; sign-off drop not run | Stanger-ET specification, section Power grid |
-| clock nets above the leaves on met3 and met4 | 0 violations | not measured: no detailed route finished | -- |
+| clock nets above the leaves on met3 and met4 | 0 violations | 2,074 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on route-6 |
 | empty site beside every cell with six or more signal pins | 0 violations | 0 at placement (770 padded cells) | `rules/cell_padding.py` on place-1 |
 | no met4 of the block in the two bands | 0 violations | not measured: no detailed route finished | -- |
 | starting utilization | 45% | 45.7% after detailed placement | `scripts/check_floorplan.py` on place-4 |
@@ -120,18 +121,23 @@ Closed:
 - The rule scripts of requirement 6 and the clock-skew script (rules/, scripts/clock_skew.tcl), each seen to fail on
   a bad database; the scan-shift simulation (scripts/scan_shift/), which flushed all eight chains of a placed
   database (lengths 725 to 726 on `clk`, 87 on `pclk`, 5,168 scan flops).
+- First full pass (route-6, commit 3812960): `make final` and `make views` from the global route of grt-11 give
+  6_final.gds with fill on met1 to met3, the abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC under
+  build/flow/views; a whole `signoff run` in `func` and `shift` at ss, tt and ff ran on it (see Open).
+- Own checks fixed on the routed database: the scan-shift simulation reads the SRAM model from tb/, the floorplan
+  check decodes routed wires by path, and `make own-checks` runs each rule and the skew script as a check of its
+  own, so that one miss does not hide the others.
 
 Open:
 
-- Detailed routing. The flow's route of grt-11 (route-3) fell to 1,862 violations in nine passes and 2 h 12 min,
-  then slowed to a quarter a pass; the rest lies in the time-surface logic at x = 1,300 to 1,900 um, y = 300 to
-  800 um, on mux-select buffer trees of up to 115 pins and the gathered tile words. A route bounded to six passes
-  with the flow's antenna rounds after it (route-4) reopened that region in every round (4,416, then 7,407, 9,209
-  and 10,940) and was stopped. The flow keeps the bound (DETAILED_ROUTE_END_ITERATION = 5), which only suits a
-  region that routes. Next: relieve that region's density (hot-1, a 40% partial blockage, was far too strong and
-  failed legalization), judged at global route with met1 derated to 0.45, then route without a bound. Note that
-  the unbounded route of grt-4 (route-2, same settings, run beside the others) did keep converging, to 92
-  violations after 24 passes in 6 h 43 min, so an unbounded route with the cores to itself is the other way on.
+- Detailed routing. The committed flow bounds the detailed route to passes 0 to 7 (route-6: 2,439 violations,
+  97 minutes). Without the bound (route-5) the route of grt-11 fell to 335 violations by pass 13 in 2 h 52 min,
+  each later pass waiting about ten minutes on one worker, and was stopped. What is left lies in nine 100 um
+  squares at x = 1,300 to 1,700 um, y = 400 to 800 um. The square at x = 1,500, y = 600 holds 250 antenna diodes
+  at 66% cell area: the repair after global routing put 9 to 15 diodes on each of many two-pin nets that run
+  from repair buffers in and beyond the west column's first channel into single `o21ai_0` gates there (runs/,
+  record route-5). Next: buffer those long nets near their sinks before antenna repair, keep their sources out of
+  the far channel, judge at global route by the diodes per square, then route without the bound.
 - The ECO stage (flow/eco.tcl) is written and was tried on the global-route database of grt-4 with estimates in
   place of extraction (transition misses 197 to 13, capacitance misses 37 to 0); it is not in the flow until a
   route finishes clean, because its own detailed route would spend its passes on the old violations.
@@ -140,11 +146,13 @@ Open:
   outputs' 0.03 pF limit. Moving the routing grid made it worse (grt-5).
 - The antenna repair with a 30% margin placed 4,857 diodes on 912 nets (grt-4), up to 35 on one net, which pushes
   a few nets over the 1 ns transition limit.
-- Fill, the GDS, the hand-off views (`make views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC) and
-  `make signoff` are written but have not run, since no detailed route has finished; a whole `signoff run` in both
-  modes at every corner is open. On the clock-tree database of cts-3, `signoff run --only` passed equiv, rtl,
-  gatesim, structure, crossings, placement, macros and grid.
-- Clock skew with extracted parasitics, the rule scripts and the final floorplan check on the routed design.
+- Sign-off of the first full pass (route-6, build/signoff/full): routing, lvs, antenna, electrical, slack and
+  clocks fail, each listed in signoff/pending with its figure; the rest passed. No ECO ran: the ECO stage waits
+  for a clean route. The drc check and the record file were still running when this was written.
+- Own checks on route-6's final database: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in
+  all); the four-state check and every bad-input test pass; `rules/clock_layers.py` finds 2,074 clock shapes on
+  met1 and met2 (the detailed router leaves met3 outside the cells, on trunk nets too), a miss. The cell-padding
+  and band rules, the clock skew with extracted parasitics and the final floorplan check were running.
 - Two mutant survivors that no run catches (28 of 30 caught, 20 of 20 in control logic; the same at commit 983d693,
   where coverage was 99.65% of lines and 98.32% of branches). The sweep limit raised from 32 to 36 pending steps
   writes an event back up to 20 cycles earlier after eight or more time-high advances in a row, which the
