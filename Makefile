@@ -307,7 +307,7 @@ PICTURE_LEFS = $(addprefix $(FLOW_BUILD)/platform/lef/,sky130_fd_sc_hd.tlef sky1
     sky130_sram_2kbyte_1rw1r_32x512_8.lef)
 LAYOUT_PICTURE = klayout -zz -r $(CURDIR)/scripts/layout_picture.py
 
-.PHONY: picture picture-final
+.PHONY: picture picture-final picture-routed
 
 picture:
 	mkdir -p $(PICTURE_DIR)
@@ -315,6 +315,11 @@ picture:
 	openroad -no_init -threads 2 -exit $(PICTURE_DIR)/$(PICTURE)_def.tcl > $(PICTURE_DIR)/$(PICTURE)_def.log 2>&1
 	$(LAYOUT_PICTURE) -rd input=$(PICTURE_DIR)/$(PICTURE).def -rd output=$(PICTURE_DIR)/$(PICTURE).png \
 	    -rd lefs="$(PICTURE_LEFS)"
+
+# the routed block from the flow's final DEF (a GDS holds fill and strap shapes that hide the cells)
+picture-routed:
+	mkdir -p $(PICTURE_DIR)
+	$(LAYOUT_PICTURE) -rd input=$(RESULTS)/6_final.def -rd output=$(PICTURE_DIR)/routed.png -rd lefs="$(PICTURE_LEFS)"
 
 picture-final:
 	mkdir -p $(PICTURE_DIR)

@@ -8,11 +8,11 @@ records on a 64-bit AXI4-Stream. An APB slave on its own 25 MHz clock sets kerne
 It is one flat sky130hd block at 75 MHz with eight 512 x 32 SRAMs, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, clock-tree and repair hooks.
 
-![Global placement of the full block, run place-6 (commit 949fc8a): eight SRAMs in two columns with rows cut short around them, logic in the centre channel, the channels between rows kept free, met4 and met5 straps](runs/placed_949fc8a.png)
+![Routed block of run route-6 (commit 3812960): eight SRAMs in two columns, logic in the centre channel and the channels' inner ends, met4 and met5 straps](runs/routed_3812960.png)
 
-*Global placement of run place-6 (commit 949fc8a, which kept the channels between SRAM rows free by soft blockages;
-the flow since commit e6b304d blocks only their 60 um mouths). Purple: SRAMs; blue: logic; orange: met4 and met5
-straps. The keep-out is the empty lower left corner.*
+*Routed block of run route-6 (commit 3812960, detailed route bounded to passes 0 to 7), drawn by
+`make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey:
+signal metal; orange: met4 and met5 straps. The keep-out is the empty lower left corner.*
 
 The design is **not signed off**. The first full pass (run route-6, flow of commit 3812960) reaches a routed GDS,
 the hand-off views and a whole `signoff run` in both modes at every corner: the detailed route is bounded to
