@@ -31,11 +31,11 @@ violations after 14 passes and was stopped (see Closed and open).
 | setup at placement (plan) | at least -0.67 ns | -2.21 ns with the channels kept free (missed); +0.72 ns with 60 um mouth blockages | place-6, commit 949fc8a; place-4, commit 5d137f7 |
 | hold at ss; hold at ff | slack at least 0 | -0.010 ns at ff on one scan path (sign-off, extracted); +0.10 ns at ff after repair on global-route parasitics | route-6; grt-11 |
 | `shift` mode setup | slack at least 0 | +9.94 ns at ss after the tree | cts-4 |
-| core-clock skew | at most 0.6 ns | 1.595 ns at ss and 0.563 ns at ff from `scripts/clock_skew.tcl` without wire parasitics; not yet measured with extracted parasitics | cts-4, commit 5d137f7 |
+| core-clock skew | at most 0.6 ns | 0.928 ns at ss, 0.509 ns at tt, 0.433 ns at ff with extracted parasitics (missed at ss) | `scripts/clock_skew.tcl` on route-6, commit 3812960 |
 | static IR drop | at most 3% a rail | 0.9% by hand estimate; sign-off drop not run | Stanger-ET specification, section Power grid |
 | clock nets above the leaves on met3 and met4 | 0 violations | 2,074 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on route-6 |
-| empty site beside every cell with six or more signal pins | 0 violations | 0 at placement (770 padded cells) | `rules/cell_padding.py` on place-1 |
-| no met4 of the block in the two bands | 0 violations | not measured: no detailed route finished | -- |
+| empty site beside every cell with six or more signal pins | 0 violations | 0 on the routed block | `rules/cell_padding.py` on route-6 |
+| no met4 of the block in the two bands | 0 violations | 0 on the routed block | `rules/band_wires.py` on route-6 |
 | starting utilization | 45% | 45.7% after detailed placement | `scripts/check_floorplan.py` on place-4 |
 | line and branch coverage | at least 90% | 99.3% lines, 97.5% branches | `signoff run --only coverage`, commit 0c7ff6b |
 | mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | `signoff run --only mutants`, commit 1ccad3c |
@@ -151,8 +151,10 @@ Open:
   for a clean route. The drc check and the record file were still running when this was written.
 - Own checks on route-6's final database: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in
   all); the four-state check and every bad-input test pass; `rules/clock_layers.py` finds 2,074 clock shapes on
-  met1 and met2 (the detailed router leaves met3 outside the cells, on trunk nets too), a miss. The cell-padding
-  and band rules, the clock skew with extracted parasitics and the final floorplan check were running.
+  met1 and met2 (the detailed router leaves met3 outside the cells, on trunk nets too), a miss; the cell-padding
+  and band rules find none; the final floorplan check holds (46.4% utilization of the core less the keep-out,
+  no shape below met4 in the keep-out, pins on the west, north and south sides); core-clock skew with extracted
+  parasitics is 0.928 ns at ss, a miss (0.509 at tt, 0.433 at ff). Both misses stand in signoff/pending.
 - Two mutant survivors that no run catches (28 of 30 caught, 20 of 20 in control logic; the same at commit 983d693,
   where coverage was 99.65% of lines and 98.32% of branches). The sweep limit raised from 32 to 36 pending steps
   writes an event back up to 20 cycles earlier after eight or more time-high advances in a row, which the
