@@ -370,7 +370,16 @@ electrical   slew: 197 pins over 1 ns at ss (worst 1.77 ns), 15 at tt; capacitan
 slack        setup at ss in ``func``: -1.296 ns, 48 of 10,824 endpoints, -9.51 ns in all, worst into a clock
              gate's enable; hold at ff: -0.010 ns on one scan path, in ``func`` and ``shift``
 clocks       clock slew at tt: 687 ps against 150 ps at 146 of 5,168 clock pins
+drc          the kit's deck: m1.2 436, m2.2 80, m1.7 17, m3.2 5, ct.2 4, m2.1 4, m2.7 2, m1.1 1, via.2 1;
+             425 of the 438 m1.2 markers in the time-surface region; density not checked by the run
 ===========  ===============================================================================================
 
 Every one of these stands in signoff/pending with its figure and cause. The figures are from build/signoff/full
-of this run; the drc check and the record had not ended when this record was written.
+of this run, which took 64 minutes with 8 jobs (drc alone 64 minutes) and ended SIGNOFF FAIL; runs/signoff.csv
+holds its figures (setup -1.296 ns, hold -0.010 ns, 123.3 mW on the workload, 3.37 m of wire).
+
+The project's own checks on the same database (``make own-checks`` targets, one at a time): scan shift passes on
+all eight chains (725 to 726 flops, 87 on ``pclk``, 5,168 in all, 1,516 shift cycles) and refuses the cut chain;
+the four-state check and its bad input pass; cell padding 0 and met4 in the bands 0; the floorplan check holds
+(46.4% utilization of the core less the keep-out); clock layers 2,074 shapes (miss); core-clock skew 0.928 ns at
+ss, 0.509 at tt, 0.433 at ff (miss at ss).

@@ -146,9 +146,10 @@ Open:
   outputs' 0.03 pF limit. Moving the routing grid made it worse (grt-5).
 - The antenna repair with a 30% margin placed 4,857 diodes on 912 nets (grt-4), up to 35 on one net, which pushes
   a few nets over the 1 ns transition limit.
-- Sign-off of the first full pass (route-6, build/signoff/full): routing, lvs, antenna, electrical, slack and
-  clocks fail, each listed in signoff/pending with its figure; the rest passed. No ECO ran: the ECO stage waits
-  for a clean route. The drc check and the record file were still running when this was written.
+- Sign-off of the first full pass (route-6, build/signoff/full, 64 minutes with 8 jobs): SIGNOFF FAIL. Routing,
+  drc, lvs, antenna, electrical, slack and clocks fail, each listed in signoff/pending with its figure; the other
+  22 checks passed (frozen, rebuilt, levels, faults and record not applicable; runs/signoff.csv now holds the
+  run's figures). No ECO ran: the ECO stage waits for a clean route.
 - Own checks on route-6's final database: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in
   all); the four-state check and every bad-input test pass; `rules/clock_layers.py` finds 2,074 clock shapes on
   met1 and met2 (the detailed router leaves met3 outside the cells, on trunk nets too), a miss; the cell-padding
