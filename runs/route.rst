@@ -383,3 +383,7 @@ all eight chains (725 to 726 flops, 87 on ``pclk``, 5,168 in all, 1,516 shift cy
 the four-state check and its bad input pass; cell padding 0 and met4 in the bands 0; the floorplan check holds
 (46.4% utilization of the core less the keep-out); clock layers 2,074 shapes (miss); core-clock skew 0.928 ns at
 ss, 0.509 at tt, 0.433 at ff (miss at ss).
+
+With the pending rows written, ``signoff run --only antenna,electrical,slack,clocks,routing`` on the same
+database (build/signoff/pend) read every one of those checks as OPEN; drc and lvs were not run again (64 and 40
+minutes).
