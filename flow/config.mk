@@ -87,15 +87,14 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GRT_LAYER_ADJUSTMENT ?= 0.2 0.2 0.2 0.2
 export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
-# detailed routing is bounded to passes 0 to 7, so that the first full pass reaches a GDS and a whole sign-off run
-# within a session: the unbounded route of grt-11 (route-5) fell to 2,439 violations by pass 7 (86 minutes), then
-# to 335 by pass 13 (2 h 52 min), each later pass waiting on one worker in the time-surface region, where the
-# antenna diodes after global routing crowd up to 250 to a 100 um square (runs/, record route-5)
-export DETAILED_ROUTE_END_ITERATION = 7
-# no antenna rounds after detailed routing: each reruns the router's first passes over the whole block, and on a
-# route with violations left they reopened the time-surface region every round (route-4); the repair after global
-# routing keeps its margin, and the flow's check after routing reports what is left
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# detailed routing: a bound on the passes as a guard for the session's time. The route of grt-11 (route-5) fell to
+# 2,439 violations by pass 7 (86 minutes) and to 335 by pass 13, each later pass waiting on one worker in the
+# time-surface region, where the antenna diodes after global routing crowded up to 250 to a 100 um square (runs/,
+# record route-5); the diodes are fewer since the repair's margin was lowered (ANTENNA_RATIO_MARGIN below)
+export DETAILED_ROUTE_END_ITERATION = 16
+# antenna rounds after detailed routing: each reruns the router over the repaired nets; on the bounded, unfinished
+# route-4 they reopened the time-surface region every round, so they are held to two
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export PRE_FILLCELL_TCL = $(PADDING_TCL)
 # the ECO stage (flow/eco.tcl, for PRE_FILLCELL_TCL) waits for a route without violations, because its own detailed
 # route would otherwise spend its passes on the old violations
@@ -106,6 +105,11 @@ export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl
 # antennas: own repair with margin after global routing, the flow's own after detailed routing
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# each diode after the first raises the allowed ratio of a sky130 gate by about 174 (6% of the 2,774 that one diode
+# gives, from the technology LEF's ANTENNADIFFSIDEAREARATIO), so a 30% margin cost about five more diodes on every
+# repaired net (4,935 in grt-11, up to 250 in one 100 um square); 10% costs under two, and the rounds after detailed
+# routing repair what the detailed route leaves over the rule
+export ANTENNA_RATIO_MARGIN ?= 10
 
 # finishing: metal fill on met1 to met3 (see the platform's fill rules)
 export USE_FILL = 1
