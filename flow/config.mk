@@ -92,9 +92,11 @@ export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
 # time-surface region, where the antenna diodes after global routing crowded up to 250 to a 100 um square (runs/,
 # record route-5); the diodes are fewer since the repair's margin was lowered (ANTENNA_RATIO_MARGIN below)
 export DETAILED_ROUTE_END_ITERATION = 16
-# antenna rounds after detailed routing: each reruns the router over the repaired nets; on the bounded, unfinished
-# route-4 they reopened the time-surface region every round, so they are held to two
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# no antenna rounds after detailed routing: each reruns the router's first passes over the whole block, and on a
+# route with violations left they reopened the time-surface region every round (route-4); the repair after global
+# routing keeps its margin, and the flow's check after routing reports what is left. route-7 started with two rounds
+# set and had them turned off in the running route once its passes followed route-5 (runs/, record route-7)
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FILLCELL_TCL = $(PADDING_TCL)
 # the ECO stage (flow/eco.tcl, for PRE_FILLCELL_TCL) waits for a route without violations, because its own detailed
 # route would otherwise spend its passes on the old violations

@@ -41,7 +41,7 @@ proc ::diode_crowding {} {
   set most 0
   dict for {name count} $per_net { if {$count > $most} { set most $count } }
   puts [format "grt FIGURE max_diodes_one_net %d" $most]
-  foreach {key count} [lrange $ranked 0 9] {
+  foreach {key count} [lrange $ranked 0 19] {
     puts [format "grt diodes in the 100 um square at x %s um, y %s um: %d" {*}$key $count]
   }
   puts [format "grt FIGURE max_diodes_100um_square %d" [lindex $ranked 1]]
