@@ -57,7 +57,11 @@ export SCAN_CHAINS = 8
 # placement, with the wide cells padded before every legalization
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PADDING_TCL)
 export PRE_GLOBAL_PLACE_TCL = $(PADDING_TCL)
-export PLACE_DENSITY = 0.55
+# 0.48 in place of 0.55: the time-surface logic between the bank SRAMs in the centre channel reached 48 to 62% cell area
+# and 2,400 to 2,650 pins in a 100 um square, and every detailed route of it stalled there on met1 (route-5, route-7:
+# 310 violations after 16 passes); at 0.48 the squares fell to 40 to 59% and 1,760 to 2,530 pins, and the detailed
+# route ended without violations (place-8, route-8)
+export PLACE_DENSITY = 0.48
 # the placer's congestion estimate stayed at 1.3 through every inflation round and it fell back to its first
 # result, while global routing of that placement overflowed by only 10 (met2), so the rounds are left out
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -87,10 +91,9 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GRT_LAYER_ADJUSTMENT ?= 0.2 0.2 0.2 0.2
 export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
-# detailed routing: a bound on the passes as a guard for the session's time. The route of grt-11 (route-5) fell to
-# 2,439 violations by pass 7 (86 minutes) and to 335 by pass 13, each later pass waiting on one worker in the
-# time-surface region, where the antenna diodes after global routing crowded up to 250 to a 100 um square (runs/,
-# record route-5); the diodes are fewer since the repair's margin was lowered (ANTENNA_RATIO_MARGIN below)
+# detailed routing: a bound on the passes as a guard for the session's time. At a placement density of 0.55 the
+# route stalled in the time-surface region (route-5: 335 violations after 14 passes; route-7: 310 after 17); at 0.48
+# it fell to 88 by pass 9 and to 0 at pass 16, the last that the bound allows, in 55 minutes on 8 threads (route-8)
 export DETAILED_ROUTE_END_ITERATION = 16
 # no antenna rounds after detailed routing: each reruns the router's first passes over the whole block, and on a
 # route with violations left they reopened the time-surface region every round (route-4); the repair after global
