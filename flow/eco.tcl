@@ -45,7 +45,7 @@ proc ::eco_snapshot {} {
     }
     set insts [dict create]
     foreach inst [$::eco_block getInsts] {
-        dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     return [list $nets $insts]
 }
@@ -62,7 +62,7 @@ proc ::eco_changed_nets {before} {
             set inst [$iterm getInst]
             lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
             if {![dict exists $insts [$inst getName]] ||
-                [dict get $insts [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                [dict get $insts [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
                 set moved 1
             }
         }
@@ -74,7 +74,37 @@ proc ::eco_changed_nets {before} {
     return $changed
 }
 
+# the detailed router reads some wires of its own earlier route as non-orthogonal and stops (DRT-1010; route-8's
+# first ECO: 48 nets whose database wires have no diagonal segment); the wires of the nets that it names in the
+# stage's log are destroyed and the route is started again, at most five times
 proc ::eco_detailed_route {} {
+    set log [file join $::env(LOG_DIR) 5_3_fillcell.tmp.log]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        if {![catch {::eco_detailed_route_once} message]} {
+            return
+        }
+        if {![string match "*DRT-1010*" $message] || ![file exists $log]} {
+            error $message
+        }
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        set cleared 0
+        foreach {match name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $text] {
+            set net [$::eco_block findNet $name]
+            if {$net eq "NULL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire; incr cleared }
+        }
+        puts "eco FIGURE drt1010_attempt_${attempt}_wires_cleared $cleared"
+        if {$cleared == 0} {
+            error $message
+        }
+    }
+    error "eco: the detailed route stopped on DRT-1010 five times"
+}
+
+proc ::eco_detailed_route_once {} {
     set passes {}
     if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
         set passes [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
@@ -115,6 +145,14 @@ foreach net $changed {
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
+# the incremental global route can leave wires on changed nets (route-8's first ECO: the detailed router stopped on
+# non-orthogonal wires, DRT-1010, on nets of resized drivers), so every changed net is checked again and cleared
+set kept 0
+foreach net [::eco_changed_nets $before] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire; incr kept }
+}
+puts "eco FIGURE wires_cleared_after_global_route $kept"
 global_connect
 ::eco_detailed_route
 

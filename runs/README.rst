@@ -46,6 +46,16 @@ route-4   608f2d8    detailed route, stop   --        --          --          --
 hot-1     608f2d8    detailed place, failed --        --          --          --         --        --      --
 route-5   a2a938e    detailed route, stop   --        --          --          --         0         335     --
 route-6   3812960    final, GDS, sign-off   --        -1.30       -9.51       -0.01 ff   0         2,439   --     
+cts-8     8e260b1    clock tree, flow       --        --          --          --         --        --      --
+grt-12    8e260b1    global route           --        +0.18       0.00        +0.25      0         --      --
+grt-13    8e260b1    global route (test)    --        --          --          --         0         --      --
+grt-14    8e260b1    global route (test)    --        --          --          --         0         --      --
+grt-15    8e260b1    global route (test)    --        -5.35       -561.93     +0.24      0         --      --
+grt-16    8e260b1    global route, failed   --        --          --          --         11,447    --      --
+route-7   8e260b1    final, GDS, sign-off   --        -0.84       -9.75       +0.04 ff   0         310     547,820
+place-8   23f136c    detailed placement     --        --          --          --         --        --      --
+grt-17    23f136c    global route           --        +0.09       0.00        +0.41      0         --      --
+route-8   8f89df6    final, GDS, sign-off   --        -1.23       -7.50       +0.05 ff   0         0       557,930
 ========  =========  =====================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records
@@ -57,5 +67,5 @@ Records
 * ``placement.rst``: place-1 to place-3, ci-1 and ci-2, the worst paths and the changes between them.
 * ``clock_tree_and_route.rst``: cts-1 and grt-1, the stock tree's skew and the global route that did not converge.
 * ``clock_tree.rst``: cts-2, the project's own step after the stock tree, and its skew.
-* ``route.rst``: grt-2 to grt-11, place-5 to place-7, cts-5 to cts-7, route-1 to route-6, hot-1, the overflow at the SRAM edges, the rows cut short of the SRAMs, the
+* ``route.rst``: grt-2 to grt-17, place-5 to place-8, cts-5 to cts-8, route-1 to route-8, hot-1, the overflow at the SRAM edges, the rows cut short of the SRAMs, the
   stalled detailed route and the layer derates.

@@ -387,3 +387,119 @@ ss, 0.509 at tt, 0.433 at ff (miss at ss).
 With the pending rows written, ``signoff run --only antenna,electrical,slack,clocks,routing`` on the same
 database (build/signoff/pend) read every one of those checks as OPEN; drc and lvs were not run again (64 and 40
 minutes).
+
+grt-12 to grt-17: the diodes after global routing, and what relieves the time-surface region
+---------------------------------------------------------------------------------------------
+
+All from the same clock-tree database (cts-8: the flow of commit 8e260b1, rebuilt from an empty build folder with
+``make cts``, synthesis to the tree in 21 minutes with 12 threads). The global-route hook now prints the diodes per
+100 um square as figures of the stage (``grt FIGURE``). grt-12 is the committed flow; the others are scratch runs
+of the same stage with one setting changed. Setup is the worst slack in ``func`` at ss, read with placement
+parasitics on the written database (``flow/report_timing.tcl``).
+
+=======  ===========================================  =======  ==========  ============  ========  =========
+run      change                                       diodes   most on     most in a     overflow  setup
+                                                                one net     100 um square           (ns)
+=======  ===========================================  =======  ==========  ============  ========  =========
+grt-11   antenna margin 30% (earlier session)         4,935    --          250           0         --
+grt-12   margin 10% (commit 8e260b1)                  2,534    39          138           0         +0.18
+grt-13   margin 0                                     1,857    34          82            0         --
+grt-14   margin 20%                                   3,607    33          197           0         --
+grt-15   margin 10%, then ``repair_design``           536      23          64            0         -5.35
+         ``-max_wire_length 250`` before the repair
+grt-16   margin 10%, met1 derated to 0.6 and met2     --       --          --            11,447    --
+         to 0.35 over x 1,330 to 1,850, y 330 to 830
+=======  ===========================================  =======  ==========  ============  ========  =========
+
+Each diode after the first raises a gate's allowed side-area ratio by about 174 (the technology LEF's
+ANTENNADIFFSIDEAREARATIO at the diode's 0.4347 um2), so the margin multiplies the diodes on every repaired net.
+grt-15 split 2,465 long nets with 3,734 buffers and left few diodes, but without timing repair after it setup
+fell to -5.35 ns, so it was not taken. grt-16 failed (GRT-0116): the region cannot give up routing capacity.
+
+Read against grt-12 (scripts under build/, not committed): in the 300 x 400 um box x = 1,400 to 1,700, y = 400 to
+800 um, 10,010 nets have a pin inside and only 474 pass through; their guides there hold 377,000 um of met1,
+254,000 of met2, 117,000 of met3 and 61,000 of met4. The squares of the box hold 48 to 62% cell area and 2,350
+to 2,650 pins, mostly ``o21ai``, ``nand2`` and buffers. The demand is the region's own logic, not through-traffic
+and not the diodes.
+
+route-7: the detailed route of grt-12
+-------------------------------------
+
+route-7 is the detailed route of grt-12 inside ``make signoff`` (commit 8e260b1, 13 threads, bound 16 passes). It
+followed route-5 pass for pass, each pass faster:
+
+=====  ==========  ========  =====  ==========  ========  =====  ==========  ========
+pass   violations  minutes   pass   violations  minutes   pass   violations  minutes
+=====  ==========  ========  =====  ==========  ========  =====  ==========  ========
+0      74,824      8.7       6      2,908       3.0       12     509         6.0
+1      60,371      9.0       7      2,406       3.4       13     458         7.7
+2      55,582      7.5       8      1,942       6.8       14     373         9.2
+3      16,902      10.1      9      1,572       13.8      15     310         4.4
+4      6,931       5.2       10     831         12.7      16     310         3.7
+5      3,827       4.4       11     561         9.6
+=====  ==========  ========  =====  ==========  ========  =====  ==========  ========
+
+It ended at the bound with 310 violations (286 on met1: 206 shorts, 103 spacing), all in the box above, after
+2 h 5 min. The commit that started it had set two antenna rounds after detailed routing; once its passes followed
+route-5, that setting was turned off in the running router (its environment string, which the flow's Tcl reads
+when the route ends, was changed in place) and commit 23f136c set the flow back to no rounds, so that the committed
+flow repeats the run. 174 nets were left over the antenna ratio.
+
+``make signoff`` then went on through fill, the final report (flow WNS -0.54 ns), the GDS merge, ``make views``,
+the whole ``signoff run`` (27 minutes with 6 jobs) and the own checks: 182 minutes from the tree database, 3 h 24 min
+from the empty build folder with ``make cts``. Sign-off (build/signoff_route7, not committed): SIGNOFF FAIL. Setup
+-0.844 ns at ss in ``func`` (53 endpoints, 9.75 ns in all, worst ``u_ingest.buffer_word[0][3]`` to
+``u_ts.din0[2][24]``); hold met (+0.036 ns at ff), so the pending hold row failed as stale; lvs 41 shorts; routing,
+antenna, drc, clocks and electrical open under their rows. Own checks: scan shift passes (725 to 726 and 87 flops,
+5,168 in all) and refuses the cut chain; four-state 0 unknown outputs, and 3 on its bad input; padding 0; band
+met4 0; floorplan holds; clock layers 2,019 shapes (miss); core-clock skew 0.869 ns at ss, 0.507 tt, 0.432 ff
+(miss at ss).
+
+place-8 and route-8: placement density 0.48
+-------------------------------------------
+
+place-8 is the flow of commit 23f136c with PLACE_DENSITY = 0.48 in place of 0.55 (scratch variant, 8 threads;
+placement to global route in 37 minutes). After global routing (grt-17: no overflow, 3,005 diodes, at most 131 in a
+100 um square, setup +0.09 ns with placement parasitics) the squares of the box held 40 to 59% cell area and 1,760
+to 2,530 pins, and its met1 guides fell from 377,000 to 341,000 um.
+
+Two more global routes of place-8 derated met1 over the whole block: 0.4 on met1 and 0.25 on met2 overflowed by 184
+at the SRAMs' top edges (y = 500 and 1,500 um) and failed; 0.3 on met1 routed without overflow (3,292 diodes, met3
+use from 12.3 to 14.8%). Neither was routed in detail.
+
+route-8 is the detailed route of grt-17 (8 threads, bound 16, no antenna rounds):
+
+=====  ==========  ========  =====  ==========  ========
+pass   violations  minutes   pass   violations  minutes
+=====  ==========  ========  =====  ==========  ========
+0      74,751      10.0      6      600         1.3
+1      57,074      9.6       7      383         1.2
+2      53,728      8.1       8      260         2.1
+3      12,634      9.3       9      88          1.6
+4      3,053       3.0       10-11  26          short
+5      1,239       1.7       12-15  2           short
+=====  ==========  ========  =====  ==========  ========
+
+Pass 16 ended with 0 violations, the first route of the block without violations, in 55 minutes of detailed
+routing; 181 nets were left over the antenna ratio, since no rounds ran after it. Commit 8f89df6 sets
+PLACE_DENSITY = 0.48 in the flow, and route-8's databases became the flow's base results.
+
+The final stages of route-8 in the flow (fill, final report with extraction: flow WNS as read there, GDS merge, then
+``make views``) took 10 minutes. The whole ``signoff run --record`` on it (27 minutes with 6 jobs, runs/signoff.csv)
+ended SIGNOFF FAIL with 22 checks passing. Routing, drc (the kit's deck; density not checked by the run) and lvs
+passed their items and failed only on their now stale pending rows, as did the hold row (hold +0.050 ns); those
+rows are removed. Setup at ss in ``func`` is -1.227 ns (46 endpoints, 7.50 ns in all; worst
+``u_ingest.buffer_word[0][20]`` to ``u_ts.din0[2][15]/D`` with a 2.4 ns transition at the end); antenna 181 nets;
+electrical 203 transitions over 1 ns at ss (worst 3.23 ns, an SRAM ``din0`` pin) and 21 SRAM ``dout1`` loads over
+27.56 fF (worst 174.9 fF); clock transitions at tt 470 ps against 150 ps on 131 pins. Own checks: scan shift,
+four-state, padding, bands and floorplan (46.6%) pass; clock layers 2,078 shapes and core-clock skew 0.810 ns at
+ss (0.468 tt, 0.354 ff) are misses.
+
+The ECO stage (flow/eco.tcl as PRE_FILLCELL_TCL, scratch variant of route-8) extracted the route (setup -0.820 ns,
+171 transition and 21 load misses by its own count), repaired transitions and loads (172 cells resized, 88
+buffers), setup (33 cells resized, 1 cloned: +0.001 ns) and hold (3 buffers), legalized the 284 new and resized
+cells with all others locked, and destroyed the wires of the 698 nets whose pins changed or moved. Its detailed
+route then stopped on DRT-1010 ("unsupported non-orthogonal wire") on 47 nets that the ECO had not touched and
+whose database wires hold no diagonal segment (read with the wire decoder); the router's reading of its own route
+is at fault (known from the router's issue tracker). Clearing the wires of the nets that the router names and
+starting again took a second round of 23 nets.

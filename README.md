@@ -8,18 +8,18 @@ records on a 64-bit AXI4-Stream. An APB slave on its own 25 MHz clock sets kerne
 It is one flat sky130hd block at 75 MHz with eight 512 x 32 SRAMs, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, clock-tree and repair hooks.
 
-![Routed block of run route-6 (commit 3812960): eight SRAMs in two columns, logic in the centre channel and the channels' inner ends, met4 and met5 straps](runs/routed_3812960.png)
+![Routed block of run route-8 (flow of commit 8f89df6): eight SRAMs in two columns, logic in the centre channel and the channels' inner ends, met4 and met5 straps](runs/routed_8f89df6.png)
 
-*Routed block of run route-6 (commit 3812960, detailed route bounded to passes 0 to 7), drawn by
-`make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey:
-signal metal; orange: met4 and met5 straps. The keep-out is the empty lower left corner.*
+*Routed block of run route-8 (flow of commit 8f89df6, placement density 0.48), drawn by `make picture-routed`
+(scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4
+and met5 straps. The keep-out is the empty lower left corner.*
 
-The design is **not signed off**. The first full pass (run route-6, flow of commit 3812960) reaches a routed GDS,
-the hand-off views and a whole `signoff run` in both modes at every corner: the detailed route is bounded to
-passes 0 to 7 and leaves 2,439 router violations in the time-surface logic between the first two SRAM rows, so
-sign-off's routing, lvs, antenna, electrical, slack (setup -1.296 ns at ss) and clocks checks fail; each stands in
-signoff/pending with its figure and cause. The unbounded route of the same database (route-5) reached 335
-violations after 14 passes and was stopped (see Closed and open).
+The design is **not signed off**. The flow of commit 8f89df6 (run route-8) routes the block without violations,
+and on its GDS sign-off's routing, drc (the kit's deck) and lvs checks pass, with hold met at every corner. Still
+failing, each in signoff/pending with its figure: setup at ss (-1.227 ns, 46 endpoints), 181 nets over the antenna
+ratio, transitions and SRAM output loads (electrical), clock transitions at tt (clocks), and two of the project's
+own checks (clock layers, core-clock skew 0.810 ns at ss). The ECO stage that is to repair these on extracted
+parasitics is not yet in the flow (see Closed and open).
 
 ## Targets and results
 
@@ -27,21 +27,22 @@ violations after 14 passes and was stopped (see Closed and open).
 |---|---|---|---|
 | sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | bench run `workload` on RTL, commit 70d1154 |
 | latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | bench run `latency` on RTL, commit 70d1154 |
-| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | -1.296 ns, 48 endpoints (sign-off, extracted, bounded route); +0.003 ns after repair on global-route parasitics | route-6, commit 3812960; grt-11, commit e6b304d |
+| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | -1.227 ns, 46 endpoints (sign-off, extracted, route without violations); -0.844 ns on route-7 | route-8, flow of commit 8f89df6; route-7, commit 8e260b1 |
 | setup at placement (plan) | at least -0.67 ns | -2.21 ns with the channels kept free (missed); +0.72 ns with 60 um mouth blockages | place-6, commit 949fc8a; place-4, commit 5d137f7 |
-| hold at ss; hold at ff | slack at least 0 | -0.010 ns at ff on one scan path (sign-off, extracted); +0.10 ns at ff after repair on global-route parasitics | route-6; grt-11 |
+| hold at ss; hold at ff | slack at least 0 | met at every corner: +0.050 ns worst (sign-off, extracted) | route-8 |
 | `shift` mode setup | slack at least 0 | +9.94 ns at ss after the tree | cts-4 |
-| core-clock skew | at most 0.6 ns | 0.928 ns at ss, 0.509 ns at tt, 0.433 ns at ff with extracted parasitics (missed at ss) | `scripts/clock_skew.tcl` on route-6, commit 3812960 |
+| core-clock skew | at most 0.6 ns | 0.810 ns at ss, 0.468 ns at tt, 0.354 ns at ff with extracted parasitics (missed at ss) | `scripts/clock_skew.tcl` on route-8 |
 | static IR drop | at most 3% a rail | 0.9% by hand estimate; sign-off drop not run | Stanger-ET specification, section Power grid |
-| clock nets above the leaves on met3 and met4 | 0 violations | 2,074 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on route-6 |
-| empty site beside every cell with six or more signal pins | 0 violations | 0 on the routed block | `rules/cell_padding.py` on route-6 |
-| no met4 of the block in the two bands | 0 violations | 0 on the routed block | `rules/band_wires.py` on route-6 |
+| clock nets above the leaves on met3 and met4 | 0 violations | 2,078 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on route-8 |
+| empty site beside every cell with six or more signal pins | 0 violations | 0 on the routed block | `rules/cell_padding.py` on route-8 |
+| no met4 of the block in the two bands | 0 violations | 0 on the routed block | `rules/band_wires.py` on route-8 |
 | starting utilization | 45% | 45.7% after detailed placement | `scripts/check_floorplan.py` on place-4 |
 | line and branch coverage | at least 90% | 99.3% lines, 97.5% branches | `signoff run --only coverage`, commit 0c7ff6b |
 | mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | `signoff run --only mutants`, commit 1ccad3c |
 | cells (LANES = 2) | planned 68,000 | 73,774 after synthesis | place-3 |
 | die area (frozen at RTL freeze) | from 45% utilization and 1.3:1 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | place-4 |
-| global route overflow | 0 | 0 in the committed flow (grt-11, commit e6b304d) | grt-11 |
+| global route overflow | 0 | 0 in the committed flow | grt-17 (place-8), commit 8f89df6 |
+| detailed route violations | 0 | 0 after 16 passes (55 minutes on 8 threads); sign-off's routing, drc and lvs pass | route-8, commit 8f89df6 |
 
 ## Documents
 
@@ -123,39 +124,46 @@ Closed:
   database (lengths 725 to 726 on `clk`, 87 on `pclk`, 5,168 scan flops).
 - First full pass (route-6, commit 3812960): `make final` and `make views` from the global route of grt-11 give
   6_final.gds with fill on met1 to met3, the abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC under
-  build/flow/views; a whole `signoff run` in `func` and `shift` at ss, tt and ff ran on it (see Open).
+  build/flow/views; a whole `signoff run` in `func` and `shift` at ss, tt and ff ran on it.
 - Own checks fixed on the routed database: the scan-shift simulation reads the SRAM model from tb/, the floorplan
   check decodes routed wires by path, and `make own-checks` runs each rule and the skew script as a check of its
   own, so that one miss does not hide the others.
+- `make signoff` as one command (route-7, commit 8e260b1 with the change of commit 23f136c, runs/ record route-7):
+  from an empty build folder, `make cts` (21 minutes, 12 threads) and then `make signoff` (182 minutes, 13 threads:
+  global route 11, detailed route 128, fill, final report and GDS 5, views, `signoff run` 27 with 6 jobs, own
+  checks) reached the GDS, the views, the whole sign-off run and every own check, and ended with exit 2 on the
+  misses below.
+- Detailed routing without violations (route-8, flow of commit 8f89df6): at a placement density of 0.48 in place
+  of 0.55 the time-surface logic between the bank SRAMs spreads (40 to 59% cell area in its 100 um squares, from 48
+  to 62%), and the detailed route falls to 88 violations by pass 9 and to 0 at pass 16 in 55 minutes on 8 threads,
+  where every route at 0.55 stalled there (route-5: 335 after 14 passes; route-7: 310 after 17). On its GDS
+  sign-off's routing, drc and lvs pass, and hold is met at every corner (+0.050 ns); the pending rows of those
+  checks are removed. The antenna repair after global routing now runs at a 10% margin (2,534 diodes in grt-12,
+  where 30% placed 4,935).
 
 Open:
 
-- Detailed routing. The committed flow bounds the detailed route to passes 0 to 7 (route-6: 2,439 violations,
-  97 minutes). Without the bound (route-5) the route of grt-11 fell to 335 violations by pass 13 in 2 h 52 min,
-  each later pass waiting about ten minutes on one worker, and was stopped. What is left lies in nine 100 um
-  squares at x = 1,300 to 1,700 um, y = 400 to 800 um. The square at x = 1,500, y = 600 holds 250 antenna diodes
-  at 66% cell area: the repair after global routing put 9 to 15 diodes on each of many two-pin nets that run
-  from repair buffers in and beyond the west column's first channel into single `o21ai_0` gates there (runs/,
-  record route-5). Next: buffer those long nets near their sinks before antenna repair, keep their sources out of
-  the far channel, judge at global route by the diodes per square, then route without the bound.
-- The ECO stage (flow/eco.tcl) is written and was tried on the global-route database of grt-4 with estimates in
-  place of extraction (transition misses 197 to 13, capacitance misses 37 to 0); it is not in the flow until a
-  route finishes clean, because its own detailed route would spend its passes on the old violations.
-- 21 of the 856 nets on SRAM pins detour by more than 100 um in global routing, most of them on `dout1` pins of the
-  top edges, where the routing cells have almost no vertical capacity; after repair, some of these exceed the SRAM
-  outputs' 0.03 pF limit. Moving the routing grid made it worse (grt-5).
-- The antenna repair with a 30% margin placed 4,857 diodes on 912 nets (grt-4), up to 35 on one net, which pushes
-  a few nets over the 1 ns transition limit.
-- Sign-off of the first full pass (route-6, build/signoff/full, 64 minutes with 8 jobs): SIGNOFF FAIL. Routing,
-  drc, lvs, antenna, electrical, slack and clocks fail, each listed in signoff/pending with its figure; the other
-  22 checks passed (frozen, rebuilt, levels, faults and record not applicable; runs/signoff.csv now holds the
-  run's figures). No ECO ran: the ECO stage waits for a clean route.
-- Own checks on route-6's final database: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in
-  all); the four-state check and every bad-input test pass; `rules/clock_layers.py` finds 2,074 clock shapes on
-  met1 and met2 (the detailed router leaves met3 outside the cells, on trunk nets too), a miss; the cell-padding
-  and band rules find none; the final floorplan check holds (46.4% utilization of the core less the keep-out,
-  no shape below met4 in the keep-out, pins on the west, north and south sides); core-clock skew with extracted
-  parasitics is 0.928 ns at ss, a miss (0.509 at tt, 0.433 at ff). Both misses stand in signoff/pending.
+- Sign-off of route-8 (whole `signoff run --record`, 27 minutes with 6 jobs; runs/signoff.csv holds its figures):
+  SIGNOFF FAIL on setup at ss in `func` (-1.227 ns, 46 endpoints, worst `u_ingest.buffer_word[0][20]` to
+  `u_ts.din0[2][15]`), antenna (181 nets: no antenna rounds run after detailed routing), electrical (203 pins over
+  the 1 ns transition limit at ss, worst 3.23 ns at an SRAM `din0` pin; 21 SRAM `dout1` pins over 27.56 fF, worst
+  174.9 fF) and clocks (clock transition 470 ps against 150 ps at tt on 131 pins); 22 checks pass. Each miss stands
+  in signoff/pending with its figure.
+- The ECO stage (flow/eco.tcl) repairs on extracted parasitics and routes the changed nets again; it is not yet in
+  the flow. On route-8 (scratch variant) its repair took setup from -0.820 to +0.001 ns on its own extraction, but
+  its detailed route stopped on DRT-1010 (the router reads some of its own earlier wires as non-orthogonal, on
+  nets that the repair did not touch, a known fault of the router); the stage now destroys the wires of the nets
+  that the router names and starts it again. See runs/, record route-8.
+- Own checks on route-8: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in all) and refuses the
+  cut chain; the four-state check and every bad-input test pass; the cell-padding and band rules find none; the
+  floorplan check holds (46.6% utilization of the core less the keep-out). `rules/clock_layers.py` finds 2,078
+  clock shapes on met1 and met2 outside the cells they reach (the global router's guides for the trunk nets hold
+  met1 and met2 boxes at the pins, and the detailed router uses them), and core-clock skew is 0.810 ns at ss
+  (0.468 tt, 0.354 ff): both misses stand in signoff/pending.
+- 21 SRAM `dout1` pins on the top edges are over their load limit (above); moving the routing grid made the detours
+  worse (grt-5).
+- Clock-tree latency is about 6 to 7 ns at ss, with chains of up to twelve `clkbuf_16` delay buffers between the
+  root and the register branches, not yet read in detail.
 - Two mutant survivors that no run catches (28 of 30 caught, 20 of 20 in control logic; the same at commit 983d693,
   where coverage was 99.65% of lines and 98.32% of branches). The sweep limit raised from 32 to 36 pending steps
   writes an event back up to 20 cycles earlier after eight or more time-high advances in a row, which the
