@@ -75,8 +75,9 @@ proc ::eco_changed_nets {before} {
 }
 
 # the detailed router reads some wires of its own earlier route as non-orthogonal and stops (DRT-1010; route-8's
-# first ECO: 48 nets whose database wires have no diagonal segment); the wires of the nets that it names in the
-# stage's log are destroyed and the route is started again, at most five times
+# first ECO: 48 nets whose database wires have no diagonal segment, then 23, 11, 6 and 5 more on each new start);
+# the wires of the nets that it names in the stage's log are destroyed and the route is started again, at most
+# five times. On route-8 that was not enough, so the stage is not in the flow (runs/, record route-8)
 proc ::eco_detailed_route {} {
     set log [file join $::env(LOG_DIR) 5_3_fillcell.tmp.log]
     for {set attempt 1} {$attempt <= 5} {incr attempt} {

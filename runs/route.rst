@@ -502,4 +502,11 @@ cells with all others locked, and destroyed the wires of the 698 nets whose pins
 route then stopped on DRT-1010 ("unsupported non-orthogonal wire") on 47 nets that the ECO had not touched and
 whose database wires hold no diagonal segment (read with the wire decoder); the router's reading of its own route
 is at fault (known from the router's issue tracker). Clearing the wires of the nets that the router names and
-starting again took a second round of 23 nets.
+starting again found 23, 11, 6 and 5 more nets on the next four starts, and the stage gave up after five. All 92
+nets named carry a wire point with an extension (POINT_EXT) in their database wires, as do 1,176 of route-8's
+nets. A third try destroyed those wires too (1,114 after the repair) before the route: the router then started
+at 753,854 violations (415,000 met2 shorts, 135,000 met2 spacing) and did not fall in its second pass, so the run
+was stopped. The ECO stage stays out of the flow; a detailed route that resumes from this router's own database
+is the open question; a route of the changed nets in a scratch session read from the DEF, with every other net
+held as special wiring, is the next thing to try. flow/eco.tcl keeps the restarts on DRT-1010, not the clearing of
+extended wires.

@@ -108,7 +108,7 @@ Closed:
 - CI (`make ci`): sign-off's lock, design, bench, coverage and mutants, the four-state check and its bad input, the
   flow through detailed placement with its setup, supply and floorplan checks and their bad inputs, and the early
   sign-off run on the placed database. It passed on clean clones of f8c97bb and 949fc8a (about 35 minutes each,
-  beside other runs on the same machine); later commits change only documents and run records.
+  beside other runs on the same machine), and on a clean clone of df9cdc9 (placement density 0.48) in 17 minutes.
 - RTL freeze at commit ab3fb61 (declared in the Stanger-ET specification, section RTL freeze): die 2,891.10 x
   2,227.68 um (6,440,446 um2), bands at 0.10 to 0.20 and 0.90 to 1.00 of the die width; coverage is in CI.
 - Floorplan for routing: rows cut 10 um short of every SRAM and 60 um soft blockages at the channel mouths took the
@@ -152,8 +152,11 @@ Open:
 - The ECO stage (flow/eco.tcl) repairs on extracted parasitics and routes the changed nets again; it is not yet in
   the flow. On route-8 (scratch variant) its repair took setup from -0.820 to +0.001 ns on its own extraction, but
   its detailed route stopped on DRT-1010 (the router reads some of its own earlier wires as non-orthogonal, on
-  nets that the repair did not touch, a known fault of the router); the stage now destroys the wires of the nets
-  that the router names and starts it again. See runs/, record route-8.
+  nets that the repair did not touch, a known fault of the router). Restarting it after clearing the named nets
+  found new ones on every start; clearing every wire with an extended point (1,114 nets) made the router start at
+  753,854 violations, and that run was stopped. See runs/, record route-8. Until a detailed route can resume on
+  this router's own database, the setup, transition, load and antenna misses have no repair on extracted
+  parasitics.
 - Own checks on route-8: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in all) and refuses the
   cut chain; the four-state check and every bad-input test pass; the cell-padding and band rules find none; the
   floorplan check holds (46.6% utilization of the core less the keep-out). `rules/clock_layers.py` finds 2,078
