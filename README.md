@@ -19,7 +19,8 @@ and on its GDS sign-off's routing, drc (the kit's deck) and lvs checks pass, wit
 failing, each in signoff/pending with its figure: setup at ss (-1.227 ns, 46 endpoints), 181 nets over the antenna
 ratio, transitions and SRAM output loads (electrical), clock transitions at tt (clocks), and two of the project's
 own checks (clock layers, core-clock skew 0.810 ns at ss). The ECO stage that is to repair these on extracted
-parasitics is not yet in the flow (see Closed and open).
+parasitics is not yet in the flow (see Closed and open). Flow figures here come from runs route-7 and route-8
+(session of 2026-12-22; flow commits 8e260b1 and 8f89df6) unless a row names an earlier run.
 
 ## Targets and results
 
@@ -163,6 +164,10 @@ Open:
   clock shapes on met1 and met2 outside the cells they reach (the global router's guides for the trunk nets hold
   met1 and met2 boxes at the pins, and the detailed router uses them), and core-clock skew is 0.810 ns at ss
   (0.468 tt, 0.354 ff): both misses stand in signoff/pending.
+- `make signoff` has run as one command only with the flow of route-7 (placement density 0.55). Route-8, with the
+  committed flow of 8f89df6, ran stage by stage from route-7's floorplan in a scratch build folder (placement to
+  global route 37 minutes on 8 threads, detailed route 55, then `make views`, `signoff run --record` and
+  `make own-checks` on the flow's results), so its one-command time is not yet recorded.
 - 21 SRAM `dout1` pins on the top edges are over their load limit (above); moving the routing grid made the detours
   worse (grt-5).
 - Clock-tree latency is about 6 to 7 ns at ss, with chains of up to twelve `clkbuf_16` delay buffers between the
