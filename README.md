@@ -20,7 +20,7 @@ failing, each in signoff/pending with its figure: setup at ss (-1.227 ns, 46 end
 ratio, transitions and SRAM output loads (electrical), clock transitions at tt (clocks), and two of the project's
 own checks (clock layers, core-clock skew 0.810 ns at ss). The ECO stage that is to repair these on extracted
 parasitics is not yet in the flow (see Closed and open). Flow figures here come from runs route-7 and route-8
-(session of 2026-12-22; flow commits 8e260b1 and 8f89df6) unless a row names an earlier run.
+(runs of 22 and 23 December 2026; flow commits 8e260b1 and 8f89df6) unless a row names an earlier run.
 
 ## Targets and results
 
