@@ -510,3 +510,11 @@ was stopped. The ECO stage stays out of the flow; a detailed route that resumes 
 is the open question; a route of the changed nets in a scratch session read from the DEF, with every other net
 held as special wiring, is the next thing to try. flow/eco.tcl keeps the restarts on DRT-1010, not the clearing of
 extended wires.
+
+Antenna rounds on route-8 (scratch session, 10 threads): route-8's database read afresh, ``check_antennas`` (181
+nets), ``repair_antennas`` (450 diodes), then ``detailed_route`` bounded to passes 0 to 2. The router read its own
+route without DRT-1010 here, fell from 2,552 violations to 601 and 421 in the three passes, and left 25 nets over
+the antenna ratio. So the router can resume on its own database in a plain session; what in the ECO stage's steps
+before it (the incremental global route, the legalization with locked cells, or the repair itself) sets off
+DRT-1010 is not yet known.
+
