@@ -155,9 +155,10 @@ Open:
   its detailed route stopped on DRT-1010 (the router reads some of its own earlier wires as non-orthogonal, on
   nets that the repair did not touch, a known fault of the router). Restarting it after clearing the named nets
   found new ones on every start; clearing every wire with an extended point (1,114 nets) made the router start at
-  753,854 violations, and that run was stopped. See runs/, record route-8. Until a detailed route can resume on
-  this router's own database, the setup, transition, load and antenna misses have no repair on extracted
-  parasitics.
+  753,854 violations, and that run was stopped. In a plain session the router does resume on route-8's database
+  (antenna repair, then three passes: 181 to 25 antenna nets, 421 router violations left), so one of the ECO
+  stage's steps before its route sets off DRT-1010; which one is not yet known. See runs/, record route-8. Until
+  then the setup, transition, load and antenna misses have no repair on extracted parasitics.
 - Own checks on route-8: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in all) and refuses the
   cut chain; the four-state check and every bad-input test pass; the cell-padding and band rules find none; the
   floorplan check holds (46.6% utilization of the core less the keep-out). `rules/clock_layers.py` finds 2,078
