@@ -518,3 +518,9 @@ the antenna ratio. So the router can resume on its own database in a plain sessi
 before it (the incremental global route, the legalization with locked cells, or the repair itself) sets off
 DRT-1010 is not yet known.
 
+The same round without the pass bound (12 threads, bound 16) fell from 2,552 to 0 violations in nine passes
+(2,552, 601, 421, 97, 77, 47, 40, 40, 0) in 8 min 52 s of detailed routing, and left 28 nets over the antenna ratio
+(database under build/, not committed, and not signed off). So on a route without violations the flow's own
+antenna rounds after detailed routing (SKIP_ANTENNA_REPAIR_POST_DRT = 0) cost about nine minutes a round; the
+committed flow, which route-8 is, does not yet run them.
+

@@ -158,7 +158,10 @@ Open:
   753,854 violations, and that run was stopped. In a plain session the router does resume on route-8's database
   (antenna repair, then three passes: 181 to 25 antenna nets, 421 router violations left), so one of the ECO
   stage's steps before its route sets off DRT-1010; which one is not yet known. See runs/, record route-8. Until
-  then the setup, transition, load and antenna misses have no repair on extracted parasitics.
+  then the setup, transition and load misses have no repair on extracted parasitics.
+- Antenna rounds after detailed routing: one round on route-8 in a plain session (450 diodes, then the router
+  without a pass bound) ended without router violations in nine minutes and took the antenna misses from 181 to
+  28 nets (runs/, record route-8; not signed off). The committed flow does not yet run these rounds.
 - Own checks on route-8: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in all) and refuses the
   cut chain; the four-state check and every bad-input test pass; the cell-padding and band rules find none; the
   floorplan check holds (46.6% utilization of the core less the keep-out). `rules/clock_layers.py` finds 2,078
