@@ -100,10 +100,10 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # routing keeps its margin, and the flow's check after routing reports what is left. route-7 started with two rounds
 # set and had them turned off in the running route once its passes followed route-5 (runs/, record route-7)
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export PRE_FILLCELL_TCL = $(PADDING_TCL)
-# the ECO stage (flow/eco.tcl, for PRE_FILLCELL_TCL) waits for a route without violations, because its own detailed
-# route would otherwise spend its passes on the old violations
-export ECO_SETUP_MARGIN = 0.0
+# the ECO stage: repair on parasitics extracted from the detailed route, then a detailed route of the changed nets
+# and antenna rounds (flow/eco.tcl)
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl
 

@@ -11,14 +11,25 @@ read_sdc $::env(STANGER_SDC)
 set_propagated_clock [all_clocks]
 
 set ::eco_block [ord::get_db_block]
-set ::eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 set ::eco_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt
 
-proc ::eco_extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::eco_spef
-    read_spef $::eco_spef
+# parasitics are extracted in a session of their own and read here: extract_parasitics rewrites the wires of the
+# database that it reads, and the detailed router then stops on some of them as non-orthogonal (DRT-1010). On route-8
+# a plain detailed route of the routed database started cleanly, and the same database after extract_parasitics stopped
+# with DRT-1010 on 52 nets (runs/, record eco-2)
+proc ::eco_extract {odb spef} {
+    set script [file rootname $spef]_extract.tcl
+    set handle [open $script w]
+    puts $handle "read_db $odb"
+    puts $handle "define_process_corner -ext_model_index 0 X"
+    puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $handle "write_spef $spef"
+    close $handle
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
+        > [file rootname $spef]_extract.log 2>@1
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
 }
 
 # figures of the round, printed as 'eco FIGURE name value' so that the log can be read by a script
@@ -74,46 +85,19 @@ proc ::eco_changed_nets {before} {
     return $changed
 }
 
-# the detailed router reads some wires of its own earlier route as non-orthogonal and stops (DRT-1010; route-8's
-# first ECO: 48 nets whose database wires have no diagonal segment, then 23, 11, 6 and 5 more on each new start);
-# the wires of the nets that it names in the stage's log are destroyed and the route is started again, at most
-# five times. On route-8 that was not enough, so the stage is not in the flow (runs/, record route-8)
 proc ::eco_detailed_route {} {
-    set log [file join $::env(LOG_DIR) 5_3_fillcell.tmp.log]
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        if {![catch {::eco_detailed_route_once} message]} {
-            return
-        }
-        if {![string match "*DRT-1010*" $message] || ![file exists $log]} {
-            error $message
-        }
-        set handle [open $log]
-        set text [read $handle]
-        close $handle
-        set cleared 0
-        foreach {match name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $text] {
-            set net [$::eco_block findNet $name]
-            if {$net eq "NULL"} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire; incr cleared }
-        }
-        puts "eco FIGURE drt1010_attempt_${attempt}_wires_cleared $cleared"
-        if {$cleared == 0} {
-            error $message
-        }
-    }
-    error "eco: the detailed route stopped on DRT-1010 five times"
-}
-
-proc ::eco_detailed_route_once {} {
     set passes {}
     if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
         set passes [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
     }
     detailed_route -output_drc $::eco_drc -verbose 1 {*}$passes
+    set handle [open $::eco_drc]
+    set violations [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    puts "eco FIGURE detailed_route_violations $violations"
 }
 
-::eco_extract
+::eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
 ::eco_figures before
 
 set before [::eco_snapshot]
@@ -146,8 +130,8 @@ foreach net $changed {
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-# the incremental global route can leave wires on changed nets (route-8's first ECO: the detailed router stopped on
-# non-orthogonal wires, DRT-1010, on nets of resized drivers), so every changed net is checked again and cleared
+# a safeguard: no net whose pins changed or moved may keep a wire into the detailed route; the figure says how many
+# the incremental global route left
 set kept 0
 foreach net [::eco_changed_nets $before] {
     set wire [$net getWire]
@@ -168,6 +152,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-::eco_extract
+# the round's result, extracted from a copy of the database in its own session
+write_db $::env(RESULTS_DIR)/5_2_eco.odb
+::eco_extract $::env(RESULTS_DIR)/5_2_eco.odb $::env(RESULTS_DIR)/5_2_eco.spef
 ::eco_figures after
 global_connect
