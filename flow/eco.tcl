@@ -138,11 +138,20 @@ foreach net [::eco_changed_nets $before] {
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire; incr kept }
 }
 puts "eco FIGURE wires_cleared_after_global_route $kept"
+
+# antennas: the nets that keep their wires are repaired before the detailed route, so that one route serves the
+# repair and the changed nets alike (the checker sees no wire on a changed net yet); the changed nets' own
+# antennas follow in at most two rounds after it. On route-8 each later round cost a detailed route of its own
+# (runs/, record eco-2)
+set violations [check_antennas]
+puts "eco FIGURE antenna_nets_before_route $violations"
+if {$violations > 0} {
+    repair_antennas
+}
 global_connect
 ::eco_detailed_route
 
-# antennas on the new wires: repair and route again, at most three rounds
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
     puts "eco FIGURE antenna_nets_round_$round $violations"
     if {$violations == 0} break
