@@ -85,7 +85,7 @@ proc ::eco_changed_nets {before} {
     return $changed
 }
 
-proc ::eco_detailed_route {} {
+proc ::eco_detailed_route_once {} {
     set passes {}
     if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
         set passes [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
@@ -95,6 +95,48 @@ proc ::eco_detailed_route {} {
     set violations [regexp -all -line {^violation type:} [read $handle]]
     close $handle
     puts "eco FIGURE detailed_route_violations $violations"
+}
+
+# the detailed router can stop with DRT-1231 on a pin that it finds without an access point, on a net that the round
+# did not touch (c6cdf8c's release run: _098953_/S, in the first pass after the antenna repair). The wires of the
+# nets on the pins that it names in the stage's log are destroyed and the route is started again, at most three
+# times; any other error ends the stage
+proc ::eco_detailed_route {} {
+    set log [file join $::env(LOG_DIR) 5_3_fillcell.tmp.log]
+    set named {}
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {::eco_detailed_route_once} message]} {
+            return
+        }
+        if {![string match "*DRT-1231*" $message] || ![file exists $log]} {
+            error $message
+        }
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        set cleared 0
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            if {[lsearch -exact $named $pin] >= 0} continue
+            lappend named $pin
+            set iterm [$::eco_block findITerm $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                set split [string last / $pin]
+                set inst [$::eco_block findInst [string range $pin 0 [expr {$split - 1}]]]
+                if {$split < 0 || $inst eq "NULL" || $inst eq ""} continue
+                set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+                if {$iterm eq "NULL" || $iterm eq ""} continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq ""} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire; incr cleared }
+        }
+        puts "eco FIGURE drt1231_attempt_${attempt}_wires_cleared $cleared"
+        if {$cleared == 0} {
+            error $message
+        }
+    }
+    error "eco: the detailed route stopped on DRT-1231 three times"
 }
 
 ::eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef

@@ -67,3 +67,58 @@ Open
   set on the trunk, and the rule of the specification is not checked here.
 * Closer balancing needs a pad cell with a smaller step than ``clkbuf_1``, or a threshold below one pad delay with a
   check that no pad overshoots the latest sink. Neither was tried.
+
+Experiments on route-8's placement (ck-1 to ck-4)
+-------------------------------------------------
+
+Scratch variants of the tree stage from route-8's placed database (the flow of commit ae89c90 otherwise, 2 to 4
+threads), each with a changed ``flow/clock_tree.tcl`` that was not committed. Figures are read after the stage
+(``4_1_cts.odb``) with placement parasitics, one corner a session: the spread of late arrivals over the core
+clock's register and SRAM clock pins, and the count of clock pins whose transition is over 150 ps. The stage as
+committed (cts-8, route-8's tree) gives the first row.
+
+========  ==========================================================  ==========  ==========  ============
+run       change                                                      spread ss   spread tt   over 150 ps
+                                                                      (ns)        (ns)        at tt
+========  ==========================================================  ==========  ==========  ============
+cts-8     committed step                                              0.555       0.387       134
+ck-1      pad wherever a branch is one pad early, target fixed        0.574       0.366       38
+ck-2      ck-1, with the spread printed at each step                  0.574       --          --
+ck-3      target follows the latest sink, several pads a round        stopped     --          --
+ck-4      leaf splitting only, with cts-8's padding                   0.715       0.485       38
+========  ==========================================================  ==========  ==========  ============
+
+* Leaf splitting (in ck-1 to ck-4): a leaf net whose loads spread over more than 200 um (half-perimeter) is cut in
+  halves along its longer side until each part is within 200 um; the part nearest the leaf buffer keeps it, and
+  every other part gets a copy of the leaf buffer at its centre, fed from the leaf buffer's input. It split 91
+  leaves with 177 copies and took the clock pins over 150 ps at tt from 134 to 38. The worst leaves of route-8 were
+  ``clknet_leaf_141_clk_regs`` (three SRAM clock pins 1,056 um apart, which the step had all put on one free leaf:
+  the free register tree has few leaves near the SRAM columns) and gated leaves that the tree builder clusters by
+  load, not distance (``clknet_3_6__leaf__067634_``, six sinks over 797 x 536 um).
+* Padding rule: cts-8 pads a branch only where its slack exceeds its parent's by one pad delay, so a branch under
+  a parent less than one pad early is never padded. ck-1 padded any branch at least one pad early against the first
+  round's latest sink, in front of buffers and clock gates only. The loop ended at 6.631 to 7.048 ns; legalizing
+  the pads moved the sinks to 6.667 to 7.231 ns, and the repair after the tree to 6.719 to 7.293 ns (ck-2 printed
+  each step). The pads are placed unlegalized while the loop reads their arrivals, so the loop does not see what
+  legalization adds.
+* ck-1's first form let the target follow the latest sink each round and padded single sinks too: the latest sink
+  rose from 6.959 to 7.831 ns in 15 rounds with over 200 branches padded a round, and was stopped. ck-3 legalized
+  the pads in every round and gave a branch several pads at once: the latest sink still rose by about 0.08 ns a
+  round (6.959 to 7.756 ns in 11 rounds) and was stopped. Pads on one branch move the latest sinks of others.
+* ck-4 kept cts-8's padding with the leaf splitting: the copies shorten the leaves but make the parents' loads
+  uneven, and the spread grew to 0.715 ns.
+
+What the tree is made of, read on route-8 (``6_final.odb``): 813 ``clkbuf_16`` of the tree builder, 82 delay
+buffers (``clkbuf_16``), 483 dummy loads and 137 ``clkbuf_1`` pads. The latest sink's path at ss has 24 stages and
+7.06 ns: four and then three delay buffers that the tree builder put in front of the free register tree to match
+the gated branches, a chain of ten pads, the leaf, the clock gate and two levels under it. The SRAM clock pins have
+twelve delay buffers ahead of them. A sink sees between 1 and 14 pads on its path (979 sinks see 6, 938 see 9). The
+tree builder balances the clock gates' subtrees against the free register tree with chains of delay buffers and
+leaves the rest to the pads; a tree with fewer stages, pads with a finer step, or pads legalized inside the loop
+with a target that cannot move, are the open choices. None of these changes is in the flow.
+
+Clock layers (clkl, scratch on route-8's routed database): the wires of the 463 clock nets above the leaf buffers
+were destroyed and their met1 and met2 guides kept only where they overlap a cell of the net (165 of 4,465 removed).
+The detailed router stopped at once with DRT-0218 ("guide is not connected to design", ``delaynet_100_clk``) and
+DRT-0229: the removed guides were needed to join the pins. 447 of the 463 nets carry met1 or met2 outside their
+cells on route-8, most of them pad nets (126) and the clock gates' output nets.
