@@ -97,14 +97,35 @@ proc ::eco_detailed_route_once {} {
     puts "eco FIGURE detailed_route_violations $violations"
 }
 
-# the detailed router can stop with DRT-1231 on a pin that it finds without an access point, on a net that the round
-# did not touch (c6cdf8c's release run: _098953_/S, in the first pass after the antenna repair). The wires of the
-# nets on the pins that it names in the stage's log are destroyed and the route is started again, at most three
-# times; any other error ends the stage
+# the wires of every net on an instance and on the instances that abut it in its row
+proc ::eco_clear_around {inst} {
+    set box [$inst getBBox]
+    set cleared 0
+    foreach other [$::eco_block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] || [$other_box xMin] > [$box xMax]} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire; incr cleared }
+        }
+    }
+    return $cleared
+}
+
+# the detailed router can stop with DRT-1231 on a pin that it finds without an access point, also on instances that
+# the round did not touch (c6cdf8c's release run: _098953_/S in the first pass; after its net's wire was cleared,
+# delaybuf_103_clk/X, then _103225_/X, one new pin on each start; a fresh session on the same database stopped on
+# the first of them too). The pin access of a row's instances is chosen together, so the wires of all nets on the
+# named instance and on its neighbours in the row are destroyed and the route is started again, at most ten times;
+# any other error ends the stage
 proc ::eco_detailed_route {} {
     set log [file join $::env(LOG_DIR) 5_3_fillcell.tmp.log]
     set named {}
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    for {set attempt 1} {$attempt <= 10} {incr attempt} {
         if {![catch {::eco_detailed_route_once} message]} {
             return
         }
@@ -118,25 +139,18 @@ proc ::eco_detailed_route {} {
         foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
             if {[lsearch -exact $named $pin] >= 0} continue
             lappend named $pin
-            set iterm [$::eco_block findITerm $pin]
-            if {$iterm eq "NULL" || $iterm eq ""} {
-                set split [string last / $pin]
-                set inst [$::eco_block findInst [string range $pin 0 [expr {$split - 1}]]]
-                if {$split < 0 || $inst eq "NULL" || $inst eq ""} continue
-                set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-                if {$iterm eq "NULL" || $iterm eq ""} continue
-            }
-            set net [$iterm getNet]
-            if {$net eq "NULL" || $net eq ""} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire; incr cleared }
+            set split [string last / $pin]
+            if {$split < 0} continue
+            set inst [$::eco_block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            incr cleared [::eco_clear_around $inst]
         }
         puts "eco FIGURE drt1231_attempt_${attempt}_wires_cleared $cleared"
         if {$cleared == 0} {
             error $message
         }
     }
-    error "eco: the detailed route stopped on DRT-1231 three times"
+    error "eco: the detailed route stopped on DRT-1231 ten times"
 }
 
 ::eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
