@@ -100,9 +100,11 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # routing keeps its margin, and the flow's check after routing reports what is left. route-7 started with two rounds
 # set and had them turned off in the running route once its passes followed route-5 (runs/, record route-7)
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# the ECO stage: repair on parasitics extracted from the detailed route, then a detailed route of the changed nets
-# and antenna rounds (flow/eco.tcl)
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+# the ECO stage (flow/eco.tcl: repair on parasitics extracted from the detailed route, a detailed route of the changed
+# nets, antenna rounds) is not in the flow: its detailed route stops with DRT-1231 (a pin without access point) on
+# instances next to the changed cells, in the stage and in a fresh session alike, and a start again in the same
+# session after that error began at 407,649 violations (runs/, record release-1)
+export PRE_FILLCELL_TCL = $(PADDING_TCL)
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl

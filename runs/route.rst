@@ -524,3 +524,35 @@ The same round without the pass bound (12 threads, bound 16) fell from 2,552 to 
 antenna rounds after detailed routing (SKIP_ANTENNA_REPAIR_POST_DRT = 0) cost about nine minutes a round; the
 committed flow, which route-8 is, does not yet run them.
 
+
+ECO stage: the cause of DRT-1010 (eco-2, eco-3)
+------------------------------------------------
+
+Two scratch sessions on route-8's routed database (``5_2_route.odb``, 6 threads), each ending in
+``detailed_route -droute_end_iter 1``:
+
+* read, ``extract_parasitics`` with the platform's extraction rules, written and read back, then the detailed
+  route: DRT-1010 ("unsupported non-orthogonal wire") on 52 nets at the start of the first pass, as in the ECO
+  stage of route-8;
+* read, ``global_route -start_incremental`` and ``-end_incremental`` with nothing changed, then the detailed route:
+  no DRT-1010 through track assignment and into the first pass (stopped there).
+
+The count of nets that carry a wire point with an extension (1,176) is the same before and after the extraction,
+so the extraction does not add such points, but the router cannot read the wires as the extraction leaves them.
+Since commit ae89c90 the ECO stage extracts in a child session on a copy of the database (``5_2_route.odb`` on
+entry, ``5_2_eco.odb`` for the figures after the round) and reads the SPEF for each corner.
+
+eco-2 (ae89c90's ECO stage, scratch variant of route-8, 6 threads): before the round, on its own extraction,
+setup -0.820 ns, hold +0.046 ns, 171 transition and 21 load misses. ``repair_design`` resized 172 cells and added
+88 buffers (255 slew, 30 capacitance and 6 fanout violations found); ``repair_timing`` resized 42 cells and cloned
+one; the hold repair added 3 buffers. Legalization with all other cells locked moved the new and resized cells by
+1,523 um in all (at most 151 um). The wires of 702 nets were destroyed. The detailed route started without
+DRT-1010 and fell from 12,787 violations after pass 0 to 52 after pass 16 (6,367, 5,915, 3,404, 2,257, 1,739,
+1,371, 1,331, 1,145, 949, 463, 333, 196, 181, 100, 87, 52), all in the time-surface logic around x 1,538 to
+1,591 um, y 393 to 406 um (26 met1 shorts, 26 metal spacing). The first antenna round then found 190 nets, placed
+466 diodes, and its detailed route began again at 3,166 violations; the run was stopped in that route's third
+pass, since each round costs a whole detailed route.
+
+eco-3 (scratch, 4 threads, the stage up to its detailed route with commit c6cdf8c's change): the antenna repair of
+the nets that keep their wires, before the one detailed route, found 159 nets and placed 418 diodes (one net
+with diodes already could not be repaired, GRT-0243). The stage up to that point took 2 min 33 s.
