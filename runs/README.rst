@@ -6,57 +6,64 @@ at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.4 ns setup uncertai
 the stage is placement. Area is the standard-cell area after the stage, without fill, taps and SRAMs. A dash is a
 figure that the run did not produce.
 
-========  =========  =====================  ========  ==========  ==========  =========  ========  ======  ============
-run       commit     stage reached          cells     WNS (ns)    TNS (ns)    hold (ns)  overflow  DRC     area (um2)
-========  =========  =====================  ========  ==========  ==========  =========  ========  ======  ============
-synth-2   22a6a8a    synthesis, LANES = 2   72,502    --          --          --         --        --      413,498
-synth-3   0c7ff6b    synthesis, LANES = 3   81,197    --          --          --         --        --      456,198
-place-1   22a6a8a    detailed placement     --        -0.42       -2.40       +0.47      10        --      --
-place-2   b18e726    global placement       --        --          --          --         --        --      --
-place-3   dd1af9d    detailed placement     73,774    +1.16       0.00        +0.45      --        --      --
-ci-1      3c105e6    global placement       --        --          --          --         --        --      --
-ci-2      0fe1a7a    global placement       --        --          --          --         --        --      --
-ci-3      b0c09d8    global placement       --        --          --          --         --        --      --
-cts-1     dd1af9d    clock tree             --        +0.01       0.00        -0.07 ff   --        --      --
-grt-1     dd1af9d    global route, stopped  --        --          --          --         no end    --      --
-cts-2     ec546e6    clock tree, own step   --        +0.38       0.00        +0.01 ff   --        --      --
-cts-3     c44b362    clock tree, flow       --        +0.38       0.00        +0.08 ff   --        --      --
-grt-2     c44b362    global route (test)    --        --          --          --         247       --      --
-place-4   5d137f7    detailed placement     --        +0.72       0.00        +0.46      --        --      --
-cts-4     5d137f7    clock tree, flow       --        +0.05       0.00        +0.07 ff   --        --      --
-grt-3     5d137f7    global route, stopped  --        --          --          --         0         --      --
-grt-4     5d137f7    global route           --        +0.00       0.00        +0.06      0         --      --
-grt-5     5d137f7    global route (test)    --        --          --          --         0         --      --
-route-1   5d137f7    detailed route, stop   --        --          --          --         0         57,404  --
-grt-6     d54d46e    global route, failed   --        --          --          --         7,612     --      --
-grt-7     a9d6aeb    global route, failed   --        --          --          --         339       --      --
-place-5   a9d6aeb    detailed placement     --        +0.24       0.00        +0.45      --        --      --
-cts-5     a9d6aeb    clock tree, flow       --        +0.10       0.00        +0.04 ff   --        --      --
-grt-8     a9d6aeb    global route, failed   --        --          --          --         2,485     --      --
-place-6   949fc8a    detailed placement     --        -2.21       -12.10      +0.44      --        --      --
-cts-6     949fc8a    clock tree, flow       --        -0.20       -0.22       +0.09 ff   --        --      --
-grt-9     949fc8a    global route, failed   --        --          --          --         404       --      --
-grt-10    5d137f7    global route (test)    --        --          --          --         138       --      --
-route-2   5d137f7    detailed route, stop   --        --          --          --         0         17,765  --
-place-7   e6b304d    detailed placement     --        +0.57       0.00        +0.45      --        --      --
-cts-7     e6b304d    clock tree, flow       --        +0.08       0.00        +0.06 ff   --        --      --
-grt-11    e6b304d    global route           --        +0.00       0.00        +0.10 ff   0         --      --
-route-3   e6b304d    detailed route, stop   --        --          --          --         0         1,862   --
-route-4   608f2d8    detailed route, stop   --        --          --          --         0         10,940  --
-hot-1     608f2d8    detailed place, failed --        --          --          --         --        --      --
-route-5   a2a938e    detailed route, stop   --        --          --          --         0         335     --
-route-6   3812960    final, GDS, sign-off   --        -1.30       -9.51       -0.01 ff   0         2,439   --     
-cts-8     8e260b1    clock tree, flow       --        --          --          --         --        --      --
-grt-12    8e260b1    global route           --        +0.18       0.00        +0.25      0         --      --
-grt-13    8e260b1    global route (test)    --        --          --          --         0         --      --
-grt-14    8e260b1    global route (test)    --        --          --          --         0         --      --
-grt-15    8e260b1    global route (test)    --        -5.35       -561.93     +0.24      0         --      --
-grt-16    8e260b1    global route, failed   --        --          --          --         11,447    --      --
-route-7   8e260b1    final, GDS, sign-off   --        -0.84       -9.75       +0.04 ff   0         310     547,820
-place-8   23f136c    detailed placement     --        --          --          --         --        --      --
-grt-17    23f136c    global route           --        +0.09       0.00        +0.41      0         --      --
-route-8   8f89df6    final, GDS, sign-off   --        -1.23       -7.50       +0.05 ff   0         0       557,930
-========  =========  =====================  ========  ==========  ==========  =========  ========  ======  ============
+=========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
+run        commit     stage reached           cells     WNS (ns)    TNS (ns)    hold (ns)  overflow  DRC     area (um2)
+=========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
+synth-2    22a6a8a    synthesis, LANES = 2    72,502    --          --          --         --        --      413,498
+synth-3    0c7ff6b    synthesis, LANES = 3    81,197    --          --          --         --        --      456,198
+place-1    22a6a8a    detailed placement      --        -0.42       -2.40       +0.47      10        --      --
+place-2    b18e726    global placement        --        --          --          --         --        --      --
+place-3    dd1af9d    detailed placement      73,774    +1.16       0.00        +0.45      --        --      --
+ci-1       3c105e6    global placement        --        --          --          --         --        --      --
+ci-2       0fe1a7a    global placement        --        --          --          --         --        --      --
+ci-3       b0c09d8    global placement        --        --          --          --         --        --      --
+cts-1      dd1af9d    clock tree              --        +0.01       0.00        -0.07 ff   --        --      --
+grt-1      dd1af9d    global route, stopped   --        --          --          --         no end    --      --
+cts-2      ec546e6    clock tree, own step    --        +0.38       0.00        +0.01 ff   --        --      --
+cts-3      c44b362    clock tree, flow        --        +0.38       0.00        +0.08 ff   --        --      --
+grt-2      c44b362    global route (test)     --        --          --          --         247       --      --
+place-4    5d137f7    detailed placement      --        +0.72       0.00        +0.46      --        --      --
+cts-4      5d137f7    clock tree, flow        --        +0.05       0.00        +0.07 ff   --        --      --
+grt-3      5d137f7    global route, stopped   --        --          --          --         0         --      --
+grt-4      5d137f7    global route            --        +0.00       0.00        +0.06      0         --      --
+grt-5      5d137f7    global route (test)     --        --          --          --         0         --      --
+route-1    5d137f7    detailed route, stop    --        --          --          --         0         57,404  --
+grt-6      d54d46e    global route, failed    --        --          --          --         7,612     --      --
+grt-7      a9d6aeb    global route, failed    --        --          --          --         339       --      --
+place-5    a9d6aeb    detailed placement      --        +0.24       0.00        +0.45      --        --      --
+cts-5      a9d6aeb    clock tree, flow        --        +0.10       0.00        +0.04 ff   --        --      --
+grt-8      a9d6aeb    global route, failed    --        --          --          --         2,485     --      --
+place-6    949fc8a    detailed placement      --        -2.21       -12.10      +0.44      --        --      --
+cts-6      949fc8a    clock tree, flow        --        -0.20       -0.22       +0.09 ff   --        --      --
+grt-9      949fc8a    global route, failed    --        --          --          --         404       --      --
+grt-10     5d137f7    global route (test)     --        --          --          --         138       --      --
+route-2    5d137f7    detailed route, stop    --        --          --          --         0         17,765  --
+place-7    e6b304d    detailed placement      --        +0.57       0.00        +0.45      --        --      --
+cts-7      e6b304d    clock tree, flow        --        +0.08       0.00        +0.06 ff   --        --      --
+grt-11     e6b304d    global route            --        +0.00       0.00        +0.10 ff   0         --      --
+route-3    e6b304d    detailed route, stop    --        --          --          --         0         1,862   --
+route-4    608f2d8    detailed route, stop    --        --          --          --         0         10,940  --
+hot-1      608f2d8    detailed place, failed  --        --          --          --         --        --      --
+route-5    a2a938e    detailed route, stop    --        --          --          --         0         335     --
+route-6    3812960    final, GDS, sign-off    --        -1.30       -9.51       -0.01 ff   0         2,439   --     
+cts-8      8e260b1    clock tree, flow        --        --          --          --         --        --      --
+grt-12     8e260b1    global route            --        +0.18       0.00        +0.25      0         --      --
+grt-13     8e260b1    global route (test)     --        --          --          --         0         --      --
+grt-14     8e260b1    global route (test)     --        --          --          --         0         --      --
+grt-15     8e260b1    global route (test)     --        -5.35       -561.93     +0.24      0         --      --
+grt-16     8e260b1    global route, failed    --        --          --          --         11,447    --      --
+route-7    8e260b1    final, GDS, sign-off    --        -0.84       -9.75       +0.04 ff   0         310     547,820
+place-8    23f136c    detailed placement      --        --          --          --         --        --      --
+grt-17     23f136c    global route            --        +0.09       0.00        +0.41      0         --      --
+route-8    8f89df6    final, GDS, sign-off    --        -1.23       -7.50       +0.05 ff   0         0       557,930
+eco-2      ae89c90    ECO stage (test)        --        +0.05       --          +0.05      0         52      --
+eco-3      c6cdf8c    ECO stage, part         --        --          --          --         --        --      --
+ck-1       ae89c90    clock tree (test)       --        --          --          --         --        --      --
+ck-2       ae89c90    clock tree (test)       --        --          --          --         --        --      --
+ck-3       ae89c90    clock tree, stopped     --        --          --          --         --        --      --
+ck-4       ae89c90    clock tree (test)       --        --          --          --         --        --      --
+release-1  b38ccba    make signoff, GDS       --        -1.23       -7.50       +0.05 ff   0         0       557,930
+=========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records
 -------
@@ -66,6 +73,7 @@ Records
   Verilator, and the fix.
 * ``placement.rst``: place-1 to place-3, ci-1 and ci-2, the worst paths and the changes between them.
 * ``clock_tree_and_route.rst``: cts-1 and grt-1, the stock tree's skew and the global route that did not converge.
-* ``clock_tree.rst``: cts-2, the project's own step after the stock tree, and its skew.
-* ``route.rst``: grt-2 to grt-17, place-5 to place-8, cts-5 to cts-8, route-1 to route-8, hot-1, the overflow at the SRAM edges, the rows cut short of the SRAMs, the
+* ``clock_tree.rst``: cts-2, the project's own step after the stock tree, and its skew; ck-1 to ck-4, leaf splitting
+  and padding rules tried on route-8's placement.
+* ``route.rst``: grt-2 to grt-17, place-5 to place-8, cts-5 to cts-8, route-1 to route-8, hot-1, eco-2, eco-3, release-1, the overflow at the SRAM edges, the rows cut short of the SRAMs, the
   stalled detailed route and the layer derates.

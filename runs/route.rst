@@ -282,13 +282,13 @@ exactly, ending at 4,416 violations after 87 minutes. The flow's antenna repair 
 (MAX_REPAIR_ANTENNAS_ITER_DRT at its default of 5) then found 149 violations, placed 298 diodes and routed again
 with the same bound. Each round reopened the region and ended worse than the first route:
 
-=====  =================  ======  ===========================
-round  antenna violations diodes  violations, first to last
-=====  =================  ======  ===========================
-1      149                298     17,996 to 7,407
-2      --                 124     11,885 to 9,209
-3      --                 52      11,336 to 10,940 (stopped)
-=====  =================  ======  ===========================
+=====  ==================  ======  ===========================
+round  antenna violations  diodes  violations, first to last
+=====  ==================  ======  ===========================
+1      149                 298     17,996 to 7,407
+2      --                  124     11,885 to 9,209
+3      --                  52      11,336 to 10,940 (stopped)
+=====  ==================  ======  ===========================
 
 The run was stopped in its third round, so no 5_2_route.odb, GDS or sign-off run came from it. A bounded route
 followed by antenna rounds does not serve while the time-surface region is this crowded: each round reroutes the
@@ -397,19 +397,19 @@ All from the same clock-tree database (cts-8: the flow of commit 8e260b1, rebuil
 of the same stage with one setting changed. Setup is the worst slack in ``func`` at ss, read with placement
 parasitics on the written database (``flow/report_timing.tcl``).
 
-=======  ===========================================  =======  ==========  ============  ========  =========
-run      change                                       diodes   most on     most in a     overflow  setup
-                                                                one net     100 um square           (ns)
-=======  ===========================================  =======  ==========  ============  ========  =========
-grt-11   antenna margin 30% (earlier session)         4,935    --          250           0         --
-grt-12   margin 10% (commit 8e260b1)                  2,534    39          138           0         +0.18
-grt-13   margin 0                                     1,857    34          82            0         --
-grt-14   margin 20%                                   3,607    33          197           0         --
-grt-15   margin 10%, then ``repair_design``           536      23          64            0         -5.35
+=======  ===========================================  =======  ==========  =============  ========  =========
+run      change                                       diodes   most on     most in a      overflow  setup
+                                                               one net     100 um square            (ns)
+=======  ===========================================  =======  ==========  =============  ========  =========
+grt-11   antenna margin 30% (earlier session)         4,935    --          250            0         --
+grt-12   margin 10% (commit 8e260b1)                  2,534    39          138            0         +0.18
+grt-13   margin 0                                     1,857    34          82             0         --
+grt-14   margin 20%                                   3,607    33          197            0         --
+grt-15   margin 10%, then ``repair_design``           536      23          64             0         -5.35
          ``-max_wire_length 250`` before the repair
-grt-16   margin 10%, met1 derated to 0.6 and met2     --       --          --            11,447    --
+grt-16   margin 10%, met1 derated to 0.6 and met2     --       --          --             11,447    --
          to 0.35 over x 1,330 to 1,850, y 330 to 830
-=======  ===========================================  =======  ==========  ============  ========  =========
+=======  ===========================================  =======  ==========  =============  ========  =========
 
 Each diode after the first raises a gate's allowed side-area ratio by about 174 (the technology LEF's
 ANTENNADIFFSIDEAREARATIO at the diode's 0.4347 um2), so the margin multiplies the diodes on every repaired net.
@@ -556,3 +556,50 @@ pass, since each round costs a whole detailed route.
 eco-3 (scratch, 4 threads, the stage up to its detailed route with commit c6cdf8c's change): the antenna repair of
 the nets that keep their wires, before the one detailed route, found 159 nets and placed 418 diodes (one net
 with diodes already could not be repaired, GRT-0243). The stage up to that point took 2 min 33 s.
+
+In eco-2 the repair before the route read, with the flow's constraints at the slow corner, on its own extraction
+with estimates for the changed nets: -0.965 ns after the transition and load repair, +0.054 ns after the setup
+repair (42 cells resized, one cloned, two pin swaps; margin 0.05 ns), and hold +0.052 ns after 3 hold buffers.
+
+release-1: ``make signoff`` from an empty build folder
+-------------------------------------------------------
+
+A clean clone of commit ae89c90 with build/ linked to a new, empty folder, ``make signoff NUM_CORES=8`` beside
+other runs (15 cores; scratch runs of 2 to 6 threads at the same time), 23 December 2026 from 04:05 UTC. The flow
+stages took, by the flow's own table (seconds): synthesis 88, floorplan 53, placement 849 (global placement 552),
+tree 236, global route 555, detailed route 3,286, fill cells 12, metal fill 24, final report with extraction 195
+(and 226 for the report's second reading of the routed block), then the GDS merge 15. The detailed route followed
+route-8 pass for pass (74,751, 57,074, 53,728, 12,634, 3,053, 1,239, 600, 383, 260, 88, 26, 26, 2, 2, 2, 2, 0), and
+its database is byte for byte route-8's (``5_2_route.odb``, SHA-1 e5dd7cd4...).
+
+The command was started four times on the same build folder; each start went on from the stage that had not
+ended, and only the ECO stage's file and its hook setting changed between them:
+
+1. commit ae89c90, with the clone moved on to c6cdf8c at 05:23 UTC, before the detailed route ended (the two differ
+   only in flow/eco.tcl, which no stage before filler placement reads): from synthesis to the ECO stage in 1 h 30
+   min; the ECO's figures before its route equalled eco-2's (setup -0.820 ns, 702 changed nets), its antenna
+   repair before the route placed 418 diodes on 159 nets, and its detailed route stopped with DRT-1231 ("pin
+   ``_098953_/S`` does not have access point") in the first pass. Exit 2.
+2. commit 067698d (the route started again with the named pin's net cleared): DRT-1231 on
+   ``delaybuf_103_clk/X`` and then ``_103225_/X``, one new pin on each start; the stage gave up after three.
+3. commit f0d870a (on each DRT-1231 the nets of the named instance and of its row neighbours cleared, up to ten
+   starts): after two starts the third began its first pass at 407,649 violations, where eco-2's route began at
+   12,787, and met DRT-1231 again; it was stopped by hand. A fresh session on the same database (eco-3's state
+   written out before its route) stopped on ``_098953_/S`` too, and with the wires around the three named pins
+   cleared it ended its first pass at 178,454 violations and was stopped. Both broken routes had the antenna
+   repair before the route (c6cdf8c); eco-2, without it, began at 12,787 and met no DRT-1231, which points to that
+   repair in the ECO session.
+4. commit b38ccba (the ECO stage out of the flow, filler placement with the padding hook only, as in 8f89df6): fill,
+   final report, GDS, ``make views``, the whole ``signoff run`` (-j 6, 32 minutes, drc the longest at 1,902 s) and
+   all own checks in 48 min 21 s. Exit 2 on the misses.
+
+So the commit that the figures belong to is b38ccba: from synthesis to the route its stages read the same inputs
+as ae89c90's, and the route is route-8's. A run of b38ccba from empty would take about 2 h 15 min on 8 threads
+(flow stages 89 minutes, views 2, sign-off 32, own checks 10), by the stage times above.
+
+Sign-off (``signoff run signoff/stanger_et.toml -j 6``, not recorded in runs/signoff.csv, since its 18 figures equal
+route-8's recorded ones): SIGNOFF OPEN, 25 checks passing, open antenna, slack (setup at ss in ``func``), clocks and
+electrical, each under its pending row; lock not applicable there, since the clone has no locked limits beside it.
+Own checks: scan shift 725 to 726 and 87 flops in eight chains, 5,168 in all, and the cut chain refused; four-state
+0 unknown outputs, 3 on the bad input; padding 0; bands 0; floorplan and scan plan held; test-rules pass; clock
+layers 2,078 shapes (miss); core-clock skew 0.810 ns at ss, 0.468 tt, 0.354 ff (miss).

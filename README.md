@@ -14,13 +14,15 @@ own floorplan, power-grid, scan, clock-tree and repair hooks.
 (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4
 and met5 straps. The keep-out is the empty lower left corner.*
 
-The design is **not signed off**. The flow of commit 8f89df6 (run route-8) routes the block without violations,
-and on its GDS sign-off's routing, drc (the kit's deck) and lvs checks pass, with hold met at every corner. Still
-failing, each in signoff/pending with its figure: setup at ss (-1.227 ns, 46 endpoints), 181 nets over the antenna
-ratio, transitions and SRAM output loads (electrical), clock transitions at tt (clocks), and two of the project's
-own checks (clock layers, core-clock skew 0.810 ns at ss). The ECO stage that is to repair these on extracted
-parasitics is not yet in the flow (see Closed and open). Flow figures here come from runs route-7 and route-8
-(runs of 22 and 23 December 2026; flow commits 8e260b1 and 8f89df6) unless a row names an earlier run.
+The design is **not signed off**. `make signoff` from an empty build folder (run release-1, 23 December 2026,
+flow of commit b38ccba) routes the block without violations, writes the GDS and the views, and runs the whole
+`signoff run` and every own check: SIGNOFF OPEN with 25 checks passing, among them routing, drc (the kit's deck),
+lvs, hold at every corner and the crossings. Still open, each in signoff/pending with its figure: setup at ss
+(-1.227 ns, 46 endpoints), 181 nets over the antenna ratio, transitions and SRAM output loads (electrical), clock
+transitions at tt (clocks), and two of the project's own checks (clock layers, core-clock skew 0.810 ns at ss). The
+ECO stage that is to repair these on extracted parasitics is not in the flow: its detailed route stops with
+DRT-1231 (see Closed and open). release-1 reproduced route-8's detailed route pass for pass and every sign-off
+figure of it, so the figures below name route-8 or release-1 alike unless a row names another run.
 
 ## Targets and results
 
@@ -28,11 +30,11 @@ parasitics is not yet in the flow (see Closed and open). Flow figures here come 
 |---|---|---|---|
 | sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | bench run `workload` on RTL, commit 70d1154 |
 | latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | bench run `latency` on RTL, commit 70d1154 |
-| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | -1.227 ns, 46 endpoints (sign-off, extracted, route without violations); -0.844 ns on route-7 | route-8, flow of commit 8f89df6; route-7, commit 8e260b1 |
+| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | -1.227 ns, 46 endpoints (sign-off, extracted, route without violations); -0.844 ns on route-7 | route-8 (8f89df6) and release-1 (b38ccba); route-7, commit 8e260b1 |
 | setup at placement (plan) | at least -0.67 ns | -2.21 ns with the channels kept free (missed); +0.72 ns with 60 um mouth blockages | place-6, commit 949fc8a; place-4, commit 5d137f7 |
-| hold at ss; hold at ff | slack at least 0 | met at every corner: +0.050 ns worst (sign-off, extracted) | route-8 |
+| hold at ss; hold at ff | slack at least 0 | met at every corner: +0.050 ns worst (sign-off, extracted) | route-8, release-1 |
 | `shift` mode setup | slack at least 0 | +9.94 ns at ss after the tree | cts-4 |
-| core-clock skew | at most 0.6 ns | 0.810 ns at ss, 0.468 ns at tt, 0.354 ns at ff with extracted parasitics (missed at ss) | `scripts/clock_skew.tcl` on route-8 |
+| core-clock skew | at most 0.6 ns | 0.810 ns at ss, 0.468 ns at tt, 0.354 ns at ff with extracted parasitics (missed at ss) | `scripts/clock_skew.tcl` on route-8 and release-1 |
 | static IR drop | at most 3% a rail | 0.9% by hand estimate; sign-off drop not run | Stanger-ET specification, section Power grid |
 | clock nets above the leaves on met3 and met4 | 0 violations | 2,078 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on route-8 |
 | empty site beside every cell with six or more signal pins | 0 violations | 0 on the routed block | `rules/cell_padding.py` on route-8 |
@@ -43,7 +45,7 @@ parasitics is not yet in the flow (see Closed and open). Flow figures here come 
 | cells (LANES = 2) | planned 68,000 | 73,774 after synthesis | place-3 |
 | die area (frozen at RTL freeze) | from 45% utilization and 1.3:1 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | place-4 |
 | global route overflow | 0 | 0 in the committed flow | grt-17 (place-8), commit 8f89df6 |
-| detailed route violations | 0 | 0 after 16 passes (55 minutes on 8 threads); sign-off's routing, drc and lvs pass | route-8, commit 8f89df6 |
+| detailed route violations | 0 | 0 after 16 passes (55 minutes on 8 threads); sign-off's routing, drc and lvs pass | route-8 (8f89df6), release-1 (b38ccba) |
 
 ## Documents
 
@@ -141,41 +143,52 @@ Closed:
   sign-off's routing, drc and lvs pass, and hold is met at every corner (+0.050 ns); the pending rows of those
   checks are removed. The antenna repair after global routing now runs at a 10% margin (2,534 diodes in grt-12,
   where 30% placed 4,935).
+- `make signoff` from an empty build folder with the committed flow (release-1, commit b38ccba; runs/ record
+  release-1): synthesis to the detailed route in 1 h 25 min on 8 threads, the route byte for byte route-8's, then
+  fill, final report, GDS, views, the whole `signoff run` (32 minutes with 6 jobs) and every own check; exit 2 on
+  the misses below, each under its pending row (SIGNOFF OPEN, 25 checks passing). The command was started four
+  times on the same build folder while the ECO stage was tried and taken out again; the stages before filler
+  placement read the same inputs in all four, so the run stands for b38ccba, about 2 h 15 min from empty by its
+  stage times.
+- The cause of DRT-1010 in the ECO stage: `extract_parasitics` leaves the database's wires in a form that the
+  detailed router reads as non-orthogonal (route-8 after an extraction: 52 nets; after an incremental global route
+  with no change: none). The ECO stage (flow/eco.tcl) extracts in a child session since commit ae89c90, and its
+  detailed route then starts cleanly (eco-2).
+- CI passed on a clean clone of c6cdf8c in 19 minutes beside the release run.
 
 Open:
 
-- Sign-off of route-8 (whole `signoff run --record`, 27 minutes with 6 jobs; runs/signoff.csv holds its figures):
-  SIGNOFF FAIL on setup at ss in `func` (-1.227 ns, 46 endpoints, worst `u_ingest.buffer_word[0][20]` to
-  `u_ts.din0[2][15]`), antenna (181 nets: no antenna rounds run after detailed routing), electrical (203 pins over
-  the 1 ns transition limit at ss, worst 3.23 ns at an SRAM `din0` pin; 21 SRAM `dout1` pins over 27.56 fF, worst
-  174.9 fF) and clocks (clock transition 470 ps against 150 ps at tt on 131 pins); 22 checks pass. Each miss stands
-  in signoff/pending with its figure.
-- The ECO stage (flow/eco.tcl) repairs on extracted parasitics and routes the changed nets again; it is not yet in
-  the flow. On route-8 (scratch variant) its repair took setup from -0.820 to +0.001 ns on its own extraction, but
-  its detailed route stopped on DRT-1010 (the router reads some of its own earlier wires as non-orthogonal, on
-  nets that the repair did not touch, a known fault of the router). Restarting it after clearing the named nets
-  found new ones on every start; clearing every wire with an extended point (1,114 nets) made the router start at
-  753,854 violations, and that run was stopped. In a plain session the router does resume on route-8's database
-  (antenna repair, then three passes: 181 to 25 antenna nets, 421 router violations left), so one of the ECO
-  stage's steps before its route sets off DRT-1010; which one is not yet known. See runs/, record route-8. Until
-  then the setup, transition and load misses have no repair on extracted parasitics.
+- Sign-off of release-1 (the same 18 figures as route-8's recorded run, runs/signoff.csv): SIGNOFF OPEN on setup
+  at ss in `func` (-1.227 ns, 46 endpoints, worst `u_ingest.buffer_word[0][20]` to `u_ts.din0[2][15]`), antenna
+  (181 nets: no antenna rounds run after detailed routing), electrical (203 pins over the 1 ns transition limit at
+  ss, worst 3.23 ns at an SRAM `din0` pin, 102 of them diodes from the antenna repair; 21 SRAM `dout1` pins over
+  27.56 fF, worst 174.9 fF) and clocks (clock transition 470 ps against 150 ps at tt on 131 pins). Each miss stands
+  in signoff/pending with its figure. Lock is not applicable there, since the release clone has no locked limits
+  beside it; it passed in route-8's run.
+- The ECO stage (flow/eco.tcl) is not in the flow. Its repair on extracted parasitics reached +0.054 ns of setup
+  and removed the transition and load misses by its own count before its route (eco-2: 172 cells resized and 88
+  buffers for transitions and loads, 42 resized for setup, 3 hold buffers, 702 nets routed again). Its detailed
+  route then ends with 52 violations after 16 passes in the time-surface logic, and its first antenna round
+  (190 nets, 466 diodes) needs a detailed route of its own. With the antenna repair moved before the route
+  (c6cdf8c), the route stopped with DRT-1231 (a pin without access point) on a new pin at every start, in the stage
+  and in a fresh session alike, and started at 178,000 to 408,000 violations after clearing wires around them
+  (runs/, record release-1). A scratch run of eco-2's form with 24 passes was still running when this was written.
 - Antenna rounds after detailed routing: one round on route-8 in a plain session (450 diodes, then the router
   without a pass bound) ended without router violations in nine minutes and took the antenna misses from 181 to
   28 nets (runs/, record route-8; not signed off). The committed flow does not yet run these rounds.
-- Own checks on route-8: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in all) and refuses the
-  cut chain; the four-state check and every bad-input test pass; the cell-padding and band rules find none; the
-  floorplan check holds (46.6% utilization of the core less the keep-out). `rules/clock_layers.py` finds 2,078
-  clock shapes on met1 and met2 outside the cells they reach (the global router's guides for the trunk nets hold
-  met1 and met2 boxes at the pins, and the detailed router uses them), and core-clock skew is 0.810 ns at ss
-  (0.468 tt, 0.354 ff): both misses stand in signoff/pending.
-- `make signoff` has run as one command only with the flow of route-7 (placement density 0.55). Route-8, with the
-  committed flow of 8f89df6, ran stage by stage from route-7's floorplan in a scratch build folder (placement to
-  global route 37 minutes on 8 threads, detailed route 55, then `make views`, `signoff run --record` and
-  `make own-checks` on the flow's results), so its one-command time is not yet recorded.
+- Own checks on release-1 (the same figures as on route-8): scan shift passes (eight chains, 725 to 726 and 87
+  flops, 5,168 in all) and refuses the cut chain; the four-state check and every bad-input test pass; the
+  cell-padding and band rules find none; the floorplan check holds. `rules/clock_layers.py` finds 2,078 clock
+  shapes on met1 and met2 outside the cells they reach, on 447 of the 463 nets above the leaf buffers, and
+  core-clock skew is 0.810 ns at ss (0.468 tt, 0.354 ff): both misses stand in signoff/pending. Keeping the trunk
+  nets' met1 and met2 guides only over their cells stopped the router (DRT-0218, record clkl).
 - 21 SRAM `dout1` pins on the top edges are over their load limit (above); moving the routing grid made the detours
   worse (grt-5).
-- Clock-tree latency is about 6 to 7 ns at ss, with chains of up to twelve `clkbuf_16` delay buffers between the
-  root and the register branches, not yet read in detail.
+- Clock tree: latency about 7 ns at ss, up to 24 stages on a path: the tree builder's chains of delay buffers
+  (twelve ahead of the SRAM clock pins) and chains of up to 14 pads from the padding step. Leaf splitting (ck-1 to
+  ck-4, runs/ clock-tree record) took the clock pins over 150 ps at tt from 134 to 38 with placement parasitics,
+  but no padding rule tried kept the spread at or below the committed step's 0.555 ns (0.574 to 0.715 ns), so none
+  is in the flow.
 - Two mutant survivors that no run catches (28 of 30 caught, 20 of 20 in control logic; the same at commit 983d693,
   where coverage was 99.65% of lines and 98.32% of branches). The sweep limit raised from 32 to 36 pending steps
   writes an event back up to 20 cycles earlier after eight or more time-high advances in a row, which the
