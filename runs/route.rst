@@ -603,3 +603,59 @@ electrical, each under its pending row; lock not applicable there, since the clo
 Own checks: scan shift 725 to 726 and 87 flops in eight chains, 5,168 in all, and the cut chain refused; four-state
 0 unknown outputs, 3 on the bad input; padding 0; bands 0; floorplan and scan plan held; test-rules pass; clock
 layers 2,078 shapes (miss); core-clock skew 0.810 ns at ss, 0.468 tt, 0.354 ff (miss).
+
+Antenna round after the route (ant-1 to ant-3)
+-----------------------------------------------
+
+Scratch sessions on route-8's routed database (release-1's is the same file), 8 threads:
+
+* ant-1: the database of the earlier plain round (450 diodes, 28 antenna nets, written in the previous session)
+  put in place of ``5_2_route.odb`` in a scratch clone: the filler stage's placement check refused it (DPL-0033,
+  six padding misses next to padded cells).
+* ant-2: the same round with the padding hook sourced first: ``repair_antennas`` still placed its 450 diodes
+  without the padding, and ``check_placement`` found five misses.
+* ant-3: the round with the new diodes legalized under the padding while every other cell was locked (2.3 um of
+  movement in all, at most 0.5 um), then ``detailed_route`` bounded to 16 passes: 2,552, 601, 421, 99, 77, 47,
+  40, 40, 0 violations, nine passes, and 28 nets over the antenna ratio after it (181 before). Since commit
+  d8bfcbf this round is the flow's POST_DETAIL_ROUTE_TCL (flow/antenna_round.tcl); ``make signoff`` has not yet
+  run with it.
+
+eco-5: eco-2's form of the ECO stage (extraction in a child session, repair, legalization with locked cells, the
+changed nets routed again; no antenna repair before the route) with the pass bound raised from 16 to 24, scratch
+variant of route-8, 6 threads, run beside other work: the first 16 passes repeated eco-2's exactly (52 violations
+after pass 16), and the route then fell to 12, 9, 6, 6 and 0 violations at pass 21. The session stopped after the
+route, without antenna rounds (1 h 28 min for the stage, partly at the lowest priority).
+
+Sign-off of ant-3 and eco-5
+---------------------------
+
+Each database went through the rest of the flow in a scratch clone whose build folder held release-1's results
+up to the route, with the scratch database in place of ``5_2_route.odb`` (``make signoff NUM_CORES=8`` there: fill
+cells, metal fill, final report, GDS, views, ``signoff run -j 6``, own checks); neither run was recorded in
+runs/signoff.csv. Figures in ``func`` at ss unless named:
+
+==========================  =================  =================  =================
+check                       release-1          ant-3              eco-5 with a round
+==========================  =================  =================  =================
+setup (ns), endpoints       -1.227, 46         -1.2245, 45        -1.604, 204
+setup, all misses (ns)      7.50               6.98               79.98
+antenna nets                181                28                 27
+transitions over, ss/tt/ff  203 / 36 / 3       182 / 36 / 3       156 / 81 / 67
+loads over, ss/tt/ff        21 / 15 / 15       20 / 14 / 14       18 / 13 / 8
+clock pins over, tt         131                131                148
+routing, drc, lvs           pass               pass               (not awaited)
+==========================  =================  =================  =================
+
+Own checks on ant-3: scan shift, four-state and their bad inputs pass, padding 0, bands 0, floorplan held; clock
+layers 2,144 shapes (2,078 on release-1) and core-clock skew 0.752 ns at ss, 0.455 at tt, 0.359 at ff (0.810,
+0.468, 0.354 on release-1): the round's detailed route also moved clock wires. eco-5's own checks were not awaited.
+
+ant-3 keeps every figure of release-1 within a few endpoints and takes the antenna misses from 181 to 28 nets; its
+sign-off ended SIGNOFF FAIL only because the record check compares its figures with route-8's recorded run
+(excepted endpoints 13,308 against 13,306). eco-5, whose repair had read +0.054 ns on its own extraction before
+its route, is worse at sign-off than the route it started from: its worst path now ends at a clock gate's enable
+(``u_ingest.buffer_word[0][3]`` to ``_136179_/GATE``), its worst transitions are at ``u_membrane.u_ram_0`` data
+pins (3.70 ns), and it adds transition misses at tt and ff. The 702 changed nets and the 21 further passes around
+the time-surface logic route differently from the global routes that the repair was judged on, so the ECO stage
+in this form is not taken; it needs a repair that holds after the route (more margin, or buffering that does not
+send nets through the crowded region), judged by sign-off, not by the stage's own figures.

@@ -20,9 +20,12 @@ flow of commit b38ccba) routes the block without violations, writes the GDS and 
 lvs, hold at every corner and the crossings. Still open, each in signoff/pending with its figure: setup at ss
 (-1.227 ns, 46 endpoints), 181 nets over the antenna ratio, transitions and SRAM output loads (electrical), clock
 transitions at tt (clocks), and two of the project's own checks (clock layers, core-clock skew 0.810 ns at ss). The
-ECO stage that is to repair these on extracted parasitics is not in the flow: its detailed route stops with
-DRT-1231 (see Closed and open). release-1 reproduced route-8's detailed route pass for pass and every sign-off
-figure of it, so the figures below name route-8 or release-1 alike unless a row names another run.
+ECO stage that was to repair these on extracted parasitics is not in the flow: routed cleanly, its result was
+worse at sign-off (setup -1.604 ns, eco-5). release-1 reproduced route-8's detailed route pass for pass and every
+sign-off figure of it, so the figures below name route-8 or release-1 alike unless a row names another run. Since
+commit d8bfcbf the flow adds one antenna round after the route; on release-1's route it took the antenna misses
+from 181 to 28 nets and left the other figures within a few endpoints (ant-3, scratch; `make signoff` has not
+yet run with it).
 
 ## Targets and results
 
@@ -154,7 +157,13 @@ Closed:
   detailed router reads as non-orthogonal (route-8 after an extraction: 52 nets; after an incremental global route
   with no change: none). The ECO stage (flow/eco.tcl) extracts in a child session since commit ae89c90, and its
   detailed route then starts cleanly (eco-2).
-- CI passed on a clean clone of c6cdf8c in 19 minutes beside the release run.
+- CI passed on clean clones of c6cdf8c (19 minutes) and d8bfcbf (20 minutes), beside other runs; later commits
+  change only run records, the README and the pending list.
+- One antenna round after the detailed route (flow/antenna_round.tcl, POST_DETAIL_ROUTE_TCL since d8bfcbf): the new
+  diodes are legalized under the placement padding with every other cell locked, since `repair_antennas` alone
+  left five padding misses that the filler stage refuses (ant-1, ant-2). On release-1's route (ant-3, scratch,
+  then the rest of the flow and a whole `signoff run`): 450 diodes, a clean route in nine passes, antenna misses
+  181 to 28 nets, setup -1.2245 ns (45 endpoints), routing, drc and lvs pass.
 
 Open:
 
@@ -165,17 +174,16 @@ Open:
   27.56 fF, worst 174.9 fF) and clocks (clock transition 470 ps against 150 ps at tt on 131 pins). Each miss stands
   in signoff/pending with its figure. Lock is not applicable there, since the release clone has no locked limits
   beside it; it passed in route-8's run.
-- The ECO stage (flow/eco.tcl) is not in the flow. Its repair on extracted parasitics reached +0.054 ns of setup
-  and removed the transition and load misses by its own count before its route (eco-2: 172 cells resized and 88
-  buffers for transitions and loads, 42 resized for setup, 3 hold buffers, 702 nets routed again). Its detailed
-  route then ends with 52 violations after 16 passes in the time-surface logic, and its first antenna round
-  (190 nets, 466 diodes) needs a detailed route of its own. With the antenna repair moved before the route
-  (c6cdf8c), the route stopped with DRT-1231 (a pin without access point) on a new pin at every start, in the stage
-  and in a fresh session alike, and started at 178,000 to 408,000 violations after clearing wires around them
-  (runs/, record release-1). A scratch run of eco-2's form with 24 passes was still running when this was written.
-- Antenna rounds after detailed routing: one round on route-8 in a plain session (450 diodes, then the router
-  without a pass bound) ended without router violations in nine minutes and took the antenna misses from 181 to
-  28 nets (runs/, record route-8; not signed off). The committed flow does not yet run these rounds.
+- The ECO stage (flow/eco.tcl) is not in the flow. Its repair on its own extraction read +0.054 ns of setup
+  before its route (eco-2: 172 cells resized and 88 buffers for transitions and loads, 42 resized for setup, 3
+  hold buffers, 702 nets routed again); with 24 passes its detailed route ends without violations (eco-5). With an
+  antenna round after it, sign-off read setup -1.604 ns at 204 endpoints, and more transition misses at tt and ff
+  (81 and 67) than the route it started from: the changed nets route differently from the global routes that the
+  repair judged. With the antenna repair moved before its route (c6cdf8c), the route stopped with DRT-1231 on a new
+  pin at every start (runs/, record release-1). A repair that holds after the route is open.
+- Antenna: 28 nets stay over the ratio after the flow's one round (ant-3); a second round is not yet in the flow.
+  The record check of the next whole run will compare with route-8's recorded figures (runs/signoff.csv), which
+  the round changes slightly (13,308 excepted endpoints against 13,306 in ant-3): that run needs `--record`.
 - Own checks on release-1 (the same figures as on route-8): scan shift passes (eight chains, 725 to 726 and 87
   flops, 5,168 in all) and refuses the cut chain; the four-state check and every bad-input test pass; the
   cell-padding and band rules find none; the floorplan check holds. `rules/clock_layers.py` finds 2,078 clock
