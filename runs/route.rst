@@ -643,7 +643,7 @@ antenna nets                181                28                 27
 transitions over, ss/tt/ff  203 / 36 / 3       182 / 36 / 3       156 / 81 / 67
 loads over, ss/tt/ff        21 / 15 / 15       20 / 14 / 14       18 / 13 / 8
 clock pins over, tt         131                131                148
-routing, drc, lvs           pass               pass               (not awaited)
+routing, drc, lvs           pass               pass               pass
 ==========================  =================  =================  =================
 
 Own checks on ant-3: scan shift, four-state and their bad inputs pass, padding 0, bands 0, floorplan held; clock
@@ -652,7 +652,8 @@ layers 2,144 shapes (2,078 on release-1) and core-clock skew 0.752 ns at ss, 0.4
 
 ant-3 keeps every figure of release-1 within a few endpoints and takes the antenna misses from 181 to 28 nets; its
 sign-off ended SIGNOFF FAIL only because the record check compares its figures with route-8's recorded run
-(excepted endpoints 13,308 against 13,306). eco-5, whose repair had read +0.054 ns on its own extraction before
+(excepted endpoints 13,308 against 13,306). eco-5's sign-off ended SIGNOFF FAIL on the record check too (the same
+endpoint count, and setup -1.604 ns against the recorded -1.227 ns, beyond the check's 0.267 ns). eco-5, whose repair had read +0.054 ns on its own extraction before
 its route, is worse at sign-off than the route it started from: its worst path now ends at a clock gate's enable
 (``u_ingest.buffer_word[0][3]`` to ``_136179_/GATE``), its worst transitions are at ``u_membrane.u_ram_0`` data
 pins (3.70 ns), and it adds transition misses at tt and ff. The 702 changed nets and the 21 further passes around
