@@ -1,5 +1,8 @@
-# ECO on the routed block, sourced by the flow before filler placement (PRE_FILLCELL_TCL), so that it is a stage of
-# its own: `make` reruns it, and only it, when the detailed route is unchanged.
+# ECO on the routed block, written for the flow's filler stage (PRE_FILLCELL_TCL), so that it is a stage of its own.
+# It is not in the flow: on route-8 its route ended without violations only with 24 passes, and after an antenna
+# round sign-off read setup -1.604 ns at 204 endpoints, worse than the route it started from (runs/, records eco-2
+# and eco-5). This is the form of eco-2 and eco-5; moving the antenna repair before its detailed route (c6cdf8c)
+# set off DRT-1231 on a new pin at every start (record release-1).
 #
 # One round: parasitics extracted from the detailed route, repair of transitions, capacitances, setup and hold on
 # them at both corners, the new and resized cells legalized with every other cell locked, the wires of each net
@@ -85,7 +88,7 @@ proc ::eco_changed_nets {before} {
     return $changed
 }
 
-proc ::eco_detailed_route_once {} {
+proc ::eco_detailed_route {} {
     set passes {}
     if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
         set passes [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
@@ -95,62 +98,6 @@ proc ::eco_detailed_route_once {} {
     set violations [regexp -all -line {^violation type:} [read $handle]]
     close $handle
     puts "eco FIGURE detailed_route_violations $violations"
-}
-
-# the wires of every net on an instance and on the instances that abut it in its row
-proc ::eco_clear_around {inst} {
-    set box [$inst getBBox]
-    set cleared 0
-    foreach other [$::eco_block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] || [$other_box xMin] > [$box xMax]} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire; incr cleared }
-        }
-    }
-    return $cleared
-}
-
-# the detailed router can stop with DRT-1231 on a pin that it finds without an access point, also on instances that
-# the round did not touch (c6cdf8c's release run: _098953_/S in the first pass; after its net's wire was cleared,
-# delaybuf_103_clk/X, then _103225_/X, one new pin on each start; a fresh session on the same database stopped on
-# the first of them too). The pin access of a row's instances is chosen together, so the wires of all nets on the
-# named instance and on its neighbours in the row are destroyed and the route is started again, at most ten times;
-# any other error ends the stage
-proc ::eco_detailed_route {} {
-    set log [file join $::env(LOG_DIR) 5_3_fillcell.tmp.log]
-    set named {}
-    for {set attempt 1} {$attempt <= 10} {incr attempt} {
-        if {![catch {::eco_detailed_route_once} message]} {
-            return
-        }
-        if {![string match "*DRT-1231*" $message] || ![file exists $log]} {
-            error $message
-        }
-        set handle [open $log]
-        set text [read $handle]
-        close $handle
-        set cleared 0
-        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            if {[lsearch -exact $named $pin] >= 0} continue
-            lappend named $pin
-            set split [string last / $pin]
-            if {$split < 0} continue
-            set inst [$::eco_block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL" || $inst eq ""} continue
-            incr cleared [::eco_clear_around $inst]
-        }
-        puts "eco FIGURE drt1231_attempt_${attempt}_wires_cleared $cleared"
-        if {$cleared == 0} {
-            error $message
-        }
-    }
-    error "eco: the detailed route stopped on DRT-1231 ten times"
 }
 
 ::eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
@@ -194,20 +141,11 @@ foreach net [::eco_changed_nets $before] {
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire; incr kept }
 }
 puts "eco FIGURE wires_cleared_after_global_route $kept"
-
-# antennas: the nets that keep their wires are repaired before the detailed route, so that one route serves the
-# repair and the changed nets alike (the checker sees no wire on a changed net yet); the changed nets' own
-# antennas follow in at most two rounds after it. On route-8 each later round cost a detailed route of its own
-# (runs/, record eco-2)
-set violations [check_antennas]
-puts "eco FIGURE antenna_nets_before_route $violations"
-if {$violations > 0} {
-    repair_antennas
-}
 global_connect
 ::eco_detailed_route
 
-for {set round 1} {$round <= 2} {incr round} {
+# antennas on the new wires: repair and route again, at most three rounds
+for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas]
     puts "eco FIGURE antenna_nets_round_$round $violations"
     if {$violations == 0} break
