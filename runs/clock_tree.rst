@@ -122,3 +122,24 @@ were destroyed and their met1 and met2 guides kept only where they overlap a cel
 The detailed router stopped at once with DRT-0218 ("guide is not connected to design", ``delaynet_100_clk``) and
 DRT-0229: the removed guides were needed to join the pins. 447 of the 463 nets carry met1 or met2 outside their
 cells on route-8, most of them pad nets (126) and the clock gates' output nets.
+
+c1: SRAM clock pins off the net before the tree builder (scratch, not in the flow)
+-----------------------------------------------------------------------------------
+
+From release-1's placement (``3_place.odb``, the same file as release-2's), a PRE_CTS hook that disconnected the 16
+SRAM clock pins before ``clock_tree_synthesis``, and the committed tree step otherwise (it joins each SRAM clock pin
+to the nearest free leaf). The tree builder then saw 60 macro sinks on ``clk`` (the clock gates) in place of 76 and
+placed 78 delay buffers in place of 125; the pad step ended after 8 rounds at a latest sink of 6.444 ns (7.051 ns in
+the committed stage), and the hold repair placed 724 buffers (844). Read with placement parasitics
+(a scratch OpenSTA script, not committed):
+
+==================  ==============  ==============
+figure              committed       c1
+==================  ==============  ==============
+spread ss (ns)      0.555           0.680
+spread tt (ns)      0.387           0.448
+latest sink ss      7.150           6.488
+==================  ==============  ==============
+
+Lower latency did not give a lower spread: the branches that the pad step cannot reach (early sinks in a branch
+with a late one) set it. Not in the flow.

@@ -14,18 +14,14 @@ own floorplan, power-grid, scan, clock-tree and repair hooks.
 (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4
 and met5 straps. The keep-out is the empty lower left corner.*
 
-The design is **not signed off**. `make signoff` from an empty build folder (run release-1, 23 December 2026,
-flow of commit b38ccba) routes the block without violations, writes the GDS and the views, and runs the whole
-`signoff run` and every own check: SIGNOFF OPEN with 25 checks passing, among them routing, drc (the kit's deck),
-lvs, hold at every corner and the crossings. Still open, each in signoff/pending with its figure: setup at ss
-(-1.227 ns, 46 endpoints), 181 nets over the antenna ratio, transitions and SRAM output loads (electrical), clock
-transitions at tt (clocks), and two of the project's own checks (clock layers, core-clock skew 0.810 ns at ss). The
-ECO stage that was to repair these on extracted parasitics is not in the flow: routed cleanly, its result was
-worse at sign-off (setup -1.604 ns, eco-5). release-1 reproduced route-8's detailed route pass for pass and every
-sign-off figure of it, so the figures below name route-8 or release-1 alike unless a row names another run. Since
-commit d8bfcbf the flow adds one antenna round after the route; on release-1's route it took the antenna misses
-from 181 to 28 nets and left the other figures within a few endpoints (ant-3, scratch; `make signoff` has not
-yet run with it).
+The design is **not signed off**. `make signoff` from an empty build folder (run release-2, 23 December 2026,
+commit 49ae9fd, 2 h 16 min on 8 threads) routes the block without violations, adds one antenna round after the
+route, writes the GDS and the views, and runs the whole `signoff run` and every own check: SIGNOFF OPEN with 25
+checks passing (after `--record`, which the round's small shift of the figures needed), among them routing, drc
+(the kit's deck), lvs, hold at every corner and the crossings. Still open, each in signoff/pending with its figure:
+setup at ss (-1.180 ns, 39 endpoints), 25 nets over the antenna ratio, transitions and SRAM output loads
+(electrical), clock transitions at tt (clocks), and two of the project's own checks (clock layers, core-clock skew
+0.726 ns at ss). Figures below name release-2 unless a row names another run.
 
 ## Targets and results
 
@@ -33,22 +29,22 @@ yet run with it).
 |---|---|---|---|
 | sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | bench run `workload` on RTL, commit 70d1154 |
 | latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | bench run `latency` on RTL, commit 70d1154 |
-| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | -1.227 ns, 46 endpoints (sign-off, extracted, route without violations); -0.844 ns on route-7 | route-8 (8f89df6) and release-1 (b38ccba); route-7, commit 8e260b1 |
+| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | -1.180 ns, 39 endpoints (sign-off, extracted, route without violations); -1.227 ns, 46 endpoints on release-1 | release-2 (49ae9fd); release-1 (b38ccba) |
 | setup at placement (plan) | at least -0.67 ns | -2.21 ns with the channels kept free (missed); +0.72 ns with 60 um mouth blockages | place-6, commit 949fc8a; place-4, commit 5d137f7 |
-| hold at ss; hold at ff | slack at least 0 | met at every corner: +0.050 ns worst (sign-off, extracted) | route-8, release-1 |
+| hold at ss; hold at ff | slack at least 0 | met at every corner: +0.043 ns worst (sign-off, extracted) | release-2 |
 | `shift` mode setup | slack at least 0 | +9.94 ns at ss after the tree | cts-4 |
-| core-clock skew | at most 0.6 ns | 0.810 ns at ss, 0.468 ns at tt, 0.354 ns at ff with extracted parasitics (missed at ss) | `scripts/clock_skew.tcl` on route-8 and release-1 |
+| core-clock skew | at most 0.6 ns | 0.726 ns at ss, 0.449 ns at tt, 0.361 ns at ff with extracted parasitics (missed at ss) | `scripts/clock_skew.tcl` on release-2 |
 | static IR drop | at most 3% a rail | 0.9% by hand estimate; sign-off drop not run | Stanger-ET specification, section Power grid |
-| clock nets above the leaves on met3 and met4 | 0 violations | 2,078 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on route-8 |
-| empty site beside every cell with six or more signal pins | 0 violations | 0 on the routed block | `rules/cell_padding.py` on route-8 |
-| no met4 of the block in the two bands | 0 violations | 0 on the routed block | `rules/band_wires.py` on route-8 |
+| clock nets above the leaves on met3 and met4 | 0 violations | 2,131 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-2 |
+| empty site beside every cell with six or more signal pins | 0 violations | 0 on the routed block | `rules/cell_padding.py` on release-2 |
+| no met4 of the block in the two bands | 0 violations | 0 on the routed block | `rules/band_wires.py` on release-2 |
 | starting utilization | 45% | 45.7% after detailed placement | `scripts/check_floorplan.py` on place-4 |
 | line and branch coverage | at least 90% | 99.3% lines, 97.5% branches | `signoff run --only coverage`, commit 0c7ff6b |
 | mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | `signoff run --only mutants`, commit 1ccad3c |
 | cells (LANES = 2) | planned 68,000 | 73,774 after synthesis | place-3 |
 | die area (frozen at RTL freeze) | from 45% utilization and 1.3:1 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | place-4 |
 | global route overflow | 0 | 0 in the committed flow | grt-17 (place-8), commit 8f89df6 |
-| detailed route violations | 0 | 0 after 16 passes (55 minutes on 8 threads); sign-off's routing, drc and lvs pass | route-8 (8f89df6), release-1 (b38ccba) |
+| detailed route violations | 0 | 0 after 16 passes (52 minutes on 8 threads), and 0 after the antenna round's 13; sign-off's routing, drc and lvs pass | release-2 (49ae9fd) |
 
 ## Documents
 
@@ -165,15 +161,27 @@ Closed:
   then the rest of the flow and a whole `signoff run`): 450 diodes, a clean route in nine passes, antenna misses
   181 to 28 nets, setup -1.2245 ns (45 endpoints), routing, drc and lvs pass.
 
+- `make signoff` from an empty build folder with the flow's antenna round (release-2, commit 49ae9fd; runs/ record
+  release-2): one run without a stop, 2 h 16 min on 8 threads (detailed route 52 minutes, antenna round 17, whole
+  `signoff run` with 6 jobs); the route repeated route-8's passes, the round took the antenna misses from 181 to 25
+  nets, and a second whole run with `--record` wrote runs/signoff.csv and ended SIGNOFF OPEN (25 checks passing).
+
 Open:
 
-- Sign-off of release-1 (the same 18 figures as route-8's recorded run, runs/signoff.csv): SIGNOFF OPEN on setup
-  at ss in `func` (-1.227 ns, 46 endpoints, worst `u_ingest.buffer_word[0][20]` to `u_ts.din0[2][15]`), antenna
-  (181 nets: no antenna rounds run after detailed routing), electrical (203 pins over the 1 ns transition limit at
-  ss, worst 3.23 ns at an SRAM `din0` pin, 102 of them diodes from the antenna repair; 21 SRAM `dout1` pins over
-  27.56 fF, worst 174.9 fF) and clocks (clock transition 470 ps against 150 ps at tt on 131 pins). Each miss stands
-  in signoff/pending with its figure. Lock is not applicable there, since the release clone has no locked limits
-  beside it; it passed in route-8's run.
+- Sign-off of release-2 (runs/signoff.csv): SIGNOFF OPEN on setup at ss in `func` (-1.180 ns, 39 endpoints,
+  5.94 ns in all, worst `u_ingest.buffer_word[0][20]` to `u_ts.din0[2][15]`), antenna (25 nets after one round),
+  electrical (186 pins over the 1 ns transition limit at ss, 36 at tt, 3 at ff, worst 3.39 ns at an SRAM `din0` pin,
+  about half of them antenna diodes; 20 SRAM `dout1` pins over 27.56 fF, worst 175.1 fF) and clocks (clock
+  transition 465 ps against 150 ps at tt on 131 pins). Each miss stands in signoff/pending with its figure and what
+  is known of its cause (runs/, record release-2): most setup misses share four long nets from the ingest registers
+  to the time-surface logic, the worst path's last net is a 2.3 mm detour of the incremental global route after the
+  antenna diodes, its capture clock is 0.5 ns early, and sign-off's extraction gives 30 to 35% more wire resistance
+  than the flow's estimates.
+- Repair after the antenna diodes: the diodes and the incremental route after them take the global-route setup
+  estimate from +0.037 to -0.747 ns and add 122 transition and 33 load misses, after the flow's last repair. A second
+  repair in the global-route hook (gx1, scratch, runs/ record release-2) took the estimate to -0.813 ns (2.90 ns in
+  all), 36 transition and 25 load misses, but could not repair the worst path; it is not in the committed flow and
+  not yet signed off.
 - The ECO stage (flow/eco.tcl) is not in the flow. Its repair on its own extraction read +0.054 ns of setup
   before its route (eco-2: 172 cells resized and 88 buffers for transitions and loads, 42 resized for setup, 3
   hold buffers, 702 nets routed again); with 24 passes its detailed route ends without violations (eco-5). With an
@@ -181,22 +189,21 @@ Open:
   (81 and 67) than the route it started from: the changed nets route differently from the global routes that the
   repair judged. With the antenna repair moved before its route (c6cdf8c), the route stopped with DRT-1231 on a new
   pin at every start (runs/, record release-1). A repair that holds after the route is open.
-- Antenna: 28 nets stay over the ratio after the flow's one round (ant-3); a second round is not yet in the flow.
-  The record check of the next whole run will compare with route-8's recorded figures (runs/signoff.csv), which
-  the round changes slightly (13,308 excepted endpoints against 13,306 in ant-3): that run needs `--record`.
-- Own checks on release-1 (the same figures as on route-8): scan shift passes (eight chains, 725 to 726 and 87
-  flops, 5,168 in all) and refuses the cut chain; the four-state check and every bad-input test pass; the
-  cell-padding and band rules find none; the floorplan check holds. `rules/clock_layers.py` finds 2,078 clock
-  shapes on met1 and met2 outside the cells they reach, on 447 of the 463 nets above the leaf buffers, and
-  core-clock skew is 0.810 ns at ss (0.468 tt, 0.354 ff): both misses stand in signoff/pending. Keeping the trunk
-  nets' met1 and met2 guides only over their cells stopped the router (DRT-0218, record clkl).
-- 21 SRAM `dout1` pins on the top edges are over their load limit (above); moving the routing grid made the detours
-  worse (grt-5).
+- Antenna: 25 nets stay over the ratio after the flow's one round (release-2); a second round is not yet in the
+  flow.
+- Own checks on release-2: scan shift passes (eight chains, 725 to 726 and 87 flops, 5,168 in all) and refuses
+  the cut chain; the four-state check and every bad-input test pass; the cell-padding and band rules find none; the
+  floorplan check holds. `rules/clock_layers.py` finds 2,131 clock shapes on met1 and met2 outside the cells they
+  reach, and core-clock skew is 0.726 ns at ss (0.449 tt, 0.361 ff): both misses stand in signoff/pending. Keeping
+  the trunk nets' met1 and met2 guides only over their cells stopped the router (DRT-0218, record clkl).
+- 20 SRAM `dout1` pins on the top edges are over their load limit (above): the router takes their nets 300 to 700 um
+  round the crowded edge to a first buffer close by; moving the routing grid made the detours worse (grt-5).
 - Clock tree: latency about 7 ns at ss, up to 24 stages on a path: the tree builder's chains of delay buffers
   (twelve ahead of the SRAM clock pins) and chains of up to 14 pads from the padding step. Leaf splitting (ck-1 to
   ck-4, runs/ clock-tree record) took the clock pins over 150 ps at tt from 134 to 38 with placement parasitics,
   but no padding rule tried kept the spread at or below the committed step's 0.555 ns (0.574 to 0.715 ns), so none
-  is in the flow.
+  is in the flow. Taking the SRAM clock pins off before the tree builder (c1, scratch) brought the latest sink 0.6 ns
+  earlier but widened the spread at placement from 0.555 to 0.680 ns; it is not in the flow either.
 - Two mutant survivors that no run catches (28 of 30 caught, 20 of 20 in control logic; the same at commit 983d693,
   where coverage was 99.65% of lines and 98.32% of branches). The sweep limit raised from 32 to 36 pending steps
   writes an event back up to 20 cycles earlier after eight or more time-high advances in a row, which the
