@@ -8,11 +8,12 @@ records on a 64-bit AXI4-Stream. An APB slave on its own 25 MHz clock sets kerne
 It is one flat sky130hd block at 75 MHz with eight 512 x 32 SRAMs, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, clock-tree and repair hooks.
 
-![Routed block of run route-8 (flow of commit 8f89df6): eight SRAMs in two columns, logic in the centre channel and the channels' inner ends, met4 and met5 straps](runs/routed_8f89df6.png)
+![Routed block of run release-2 (commit 49ae9fd): eight SRAMs in two columns, logic in the centre channel and the channels' inner ends, met4 and met5 straps](runs/routed_49ae9fd.png)
 
-*Routed block of run route-8 (flow of commit 8f89df6, placement density 0.48), drawn by `make picture-routed`
+*Routed block of run release-2 (`make signoff` from empty, commit 49ae9fd), drawn by `make picture-routed`
 (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4
-and met5 straps. The keep-out is the empty lower left corner.*
+and met5 straps. The keep-out is the empty lower left corner. The worst setup path at ss is in
+runs/release-2_worst_setup.txt.*
 
 The design is **not signed off**. `make signoff` from an empty build folder (run release-2, 23 December 2026,
 commit 49ae9fd, 2 h 16 min on 8 threads) routes the block without violations, adds one antenna round after the
