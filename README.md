@@ -154,6 +154,8 @@ Closed:
   detailed router reads as non-orthogonal (route-8 after an extraction: 52 nets; after an incremental global route
   with no change: none). The ECO stage (flow/eco.tcl) extracts in a child session since commit ae89c90, and its
   detailed route then starts cleanly (eco-2).
+- CI passed on a clean clone of 39ca2e5 (22 minutes, beside other runs); later commits change only run records, the
+  README and pictures.
 - CI passed on clean clones of c6cdf8c (19 minutes), d8bfcbf (20 minutes) and 814e071 (19 minutes), beside
   other runs; later commits change only run records, the README and flow/eco.tcl, which no stage of the flow reads.
 - One antenna round after the detailed route (flow/antenna_round.tcl, POST_DETAIL_ROUTE_TCL since d8bfcbf): the new
@@ -181,8 +183,11 @@ Open:
 - Repair after the antenna diodes: the diodes and the incremental route after them take the global-route setup
   estimate from +0.037 to -0.747 ns and add 122 transition and 33 load misses, after the flow's last repair. A second
   repair in the global-route hook (gx1, scratch, runs/ record release-2) took the estimate to -0.813 ns (2.90 ns in
-  all), 36 transition and 25 load misses, but could not repair the worst path; it is not in the committed flow and
-  not yet signed off.
+  all), 36 transition and 25 load misses, but could not repair the worst path. Signed off in a scratch clone, it
+  took transitions over the limit from 186 to 52 at ss and loads from 20 to 13, but setup misses rose from 39 to
+  57 endpoints (-1.190 ns, 10.47 ns in all: the repair buffered a detoured net with 19 repeaters), and clock
+  transitions and one port register's clock skew got worse; it is not in the flow. The detours of the global
+  route in the crowded centre channel come first.
 - The ECO stage (flow/eco.tcl) is not in the flow. Its repair on its own extraction read +0.054 ns of setup
   before its route (eco-2: 172 cells resized and 88 buffers for transitions and loads, 42 resized for setup, 3
   hold buffers, 702 nets routed again); with 24 passes its detailed route ends without violations (eco-5). With an
