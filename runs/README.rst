@@ -65,6 +65,9 @@ ck-4       ae89c90    clock tree (test)       --        --          --          
 release-1  b38ccba    make signoff, GDS       --        -1.23       -7.50       +0.05 ff   0         0       557,930
 ant-3      d8bfcbf    antenna round, GDS      --        -1.22       -6.98       +0.04 ff   0         0       559,057
 eco-5      ae89c90    ECO and round, GDS      --        -1.60       -79.98      --         0         0       --
+release-2  49ae9fd    make signoff, GDS       --        -1.18       -5.94       +0.04 ff   0         0       559,057
+c1         49ae9fd    clock tree (test)       --        --          --          --         --        --      --
+gx1        49ae9fd    second repair, GDS      --        -1.19       -10.47      +0.04 ff   0         0       563,960
 =========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records
@@ -76,6 +79,6 @@ Records
 * ``placement.rst``: place-1 to place-3, ci-1 and ci-2, the worst paths and the changes between them.
 * ``clock_tree_and_route.rst``: cts-1 and grt-1, the stock tree's skew and the global route that did not converge.
 * ``clock_tree.rst``: cts-2, the project's own step after the stock tree, and its skew; ck-1 to ck-4, leaf splitting
-  and padding rules tried on route-8's placement.
-* ``route.rst``: grt-2 to grt-17, place-5 to place-8, cts-5 to cts-8, route-1 to route-8, hot-1, eco-2, eco-3, release-1, ant-1 to ant-3, eco-5, the overflow at the SRAM edges, the rows cut short of the SRAMs, the
+  and padding rules tried on route-8's placement; c1, the SRAM clock pins taken off before the tree builder.
+* ``route.rst``: grt-2 to grt-17, place-5 to place-8, cts-5 to cts-8, route-1 to route-8, hot-1, eco-2, eco-3, release-1, ant-1 to ant-3, eco-5, release-2, gx1 to gx3, the overflow at the SRAM edges, the rows cut short of the SRAMs, the
   stalled detailed route and the layer derates.
