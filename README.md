@@ -154,8 +154,8 @@ Closed:
   detailed router reads as non-orthogonal (route-8 after an extraction: 52 nets; after an incremental global route
   with no change: none). The ECO stage (flow/eco.tcl) extracts in a child session since commit ae89c90, and its
   detailed route then starts cleanly (eco-2).
-- CI passed on a clean clone of 39ca2e5 (22 minutes, beside other runs); later commits change only run records, the
-  README and pictures.
+- CI passed on clean clones of 39ca2e5 and 308e8a1 (22 minutes each, beside other runs); later commits change only
+  run records.
 - CI passed on clean clones of c6cdf8c (19 minutes), d8bfcbf (20 minutes) and 814e071 (19 minutes), beside
   other runs; later commits change only run records, the README and flow/eco.tcl, which no stage of the flow reads.
 - One antenna round after the detailed route (flow/antenna_round.tcl, POST_DETAIL_ROUTE_TCL since d8bfcbf): the new
