@@ -111,11 +111,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # over the antenna ratio from 181 to 28 in a route of nine passes (ant-3), and release-2 kept 25 after one round
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_round.tcl
 export ANTENNA_ROUNDS = 3
-# the ECO stage (flow/eco.tcl: repair on parasitics extracted from the detailed route, a detailed route of the changed
-# nets, antenna rounds) is not in the flow: its detailed route stops with DRT-1231 (a pin without access point) on
-# instances next to the changed cells, in the stage and in a fresh session alike, and a start again in the same
-# session after that error began at 407,649 violations (runs/, record release-1)
-export PRE_FILLCELL_TCL = $(PADDING_TCL)
+# the ECO stage on the routed block (flow/eco.tcl, before filler placement): repair on parasitics extracted from the
+# detailed route, a detailed route of the changed nets, the antenna rounds; its route has a bound of its own, since
+# eco-5 needed 21 passes with 702 changed nets (runs/, record route)
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_STAGE ?= 1
+export ECO_ROUTE_END_ITERATION = 24
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl

@@ -1,14 +1,20 @@
-# ECO on the routed block, written for the flow's filler stage (PRE_FILLCELL_TCL), so that it is a stage of its own.
-# It is not in the flow: on route-8 its route ended without violations only with 24 passes, and after an antenna
-# round sign-off read setup -1.604 ns at 204 endpoints, worse than the route it started from (runs/, records eco-2
-# and eco-5). This is the form of eco-2 and eco-5; moving the antenna repair before its detailed route (c6cdf8c)
-# set off DRT-1231 on a new pin at every start (record release-1).
+# ECO on the routed block, a stage of the flow: sourced before filler placement (PRE_FILLCELL_TCL) when ECO_STAGE is
+# 1, so that filler placement, metal fill and the final report follow it.
 #
 # One round: parasitics extracted from the detailed route, repair of transitions, capacitances, setup and hold on
 # them at both corners, the new and resized cells legalized with every other cell locked, the wires of each net
 # whose pins changed or moved destroyed, and those nets routed again, globally and in detail. Antenna violations of
-# the new wires are repaired after that, with one more detailed route a round.
+# the new wires are repaired after that by the flow's antenna rounds (flow/antenna_round.tcl), whose diodes are
+# legalized under the padding before their route.
+#
+# History: on route-8, with 702 changed nets, this form's route ended without violations only after 21 passes
+# (eco-5), and an antenna round placed before its route set off DRT-1231 on a new pin at every start (release-1),
+# so no repair precedes the route. Release-3's routed block missed only 49 transitions on the diodes of the
+# antenna rounds after the route and one SRAM output load, so the round is small there.
 source $::env(PADDING_TCL)
+if {![info exists ::env(ECO_STAGE)] || $::env(ECO_STAGE) != 1} {
+    return
+}
 set ::clock_tree_built 1
 read_sdc $::env(STANGER_SDC)
 set_propagated_clock [all_clocks]
@@ -89,10 +95,7 @@ proc ::eco_changed_nets {before} {
 }
 
 proc ::eco_detailed_route {} {
-    set passes {}
-    if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-        set passes [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-    }
+    set passes [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
     detailed_route -output_drc $::eco_drc -verbose 1 {*}$passes
     set handle [open $::eco_drc]
     set violations [regexp -all -line {^violation type:} [read $handle]]
@@ -144,15 +147,8 @@ puts "eco FIGURE wires_cleared_after_global_route $kept"
 global_connect
 ::eco_detailed_route
 
-# antennas on the new wires: repair and route again, at most three rounds
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    puts "eco FIGURE antenna_nets_round_$round $violations"
-    if {$violations == 0} break
-    repair_antennas
-    global_connect
-    ::eco_detailed_route
-}
+# antennas on the new wires: the flow's rounds, with their diodes legalized under the padding
+source [file join [file dirname [info script]] antenna_round.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # the round's result, extracted from a copy of the database in its own session
