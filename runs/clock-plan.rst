@@ -106,3 +106,48 @@ most registers sit behind a gate (``sdlclkp_4``, about 0.4 ns at ss, and two inv
 registers spread from 3.26 to 4.49 ns (1% to 99%: 3.29 to 4.44 ns). The tree is balanced by levels, not by delay:
 a gate counts as one level and costs two to three levels' delay. The repair after the tree met setup (+0.027 ns) with
 440 hold buffers. The skew stays a miss; delay-balanced levels (a gate counted by its delay) are the next step.
+
+Delay balance attempts on release-3's placement (cts-g3, cts-r0, cts-bal-1, cts-bal-2)
+------------------------------------------------------------------------------------
+
+The placement of the run rel4 (``make signoff`` from empty at commit 44915d2; its placement and tree equal
+release-3's, and its global route placed the same 2,959 diodes) was copied into scratch clones, and the tree hook
+was run on the database that the tree stage hands to ``flow/post_cts.tcl`` (written out at the hook's start), 2 to
+4 threads. Skew and latest arrival are ``scripts/clock_skew.tcl`` with ``PARASITICS=placement`` at ss, as
+``make clock-skew-cts`` runs it.
+
+Where the skew comes from (release-3's tree, by a scratch script that walks each register's clock path up to its
+gate): the registers behind one clock gate lie within 0.02 to 0.16 ns of each other, but the 72 gates' groups lie
+between 3.26 ns (gates of 16 and 17 registers) and 4.46 ns (the two lane gates of 290 registers and the gates of 43),
+and the 1,194 registers and SRAM pins on no gate spread from 2.46 to 4.49 ns. The earliest sink is still
+``u_ts.u_bank_3.u_sram/clk1`` (a leaf of its own with 0.06 ns below its input).
+
+==========  ===========================================================  =========  ==========  ==================
+run         change                                                       skew (ns)  latest (ns) verdict
+==========  ===========================================================  =========  ==========  ==================
+cplan-3     release-3's tree (gate counts as one level)                  2.035      4.491      the reference
+cts-g3      a gate counts as three levels in its parent's tree           --         6.301 (1)  insertion; dropped
+cts-r0      sizing pass reads the registers behind each gate (2)         2.085      4.486      no gain; dropped
+cts-bal-1   clusters moved to nets of the same domain and polarity       2.561      4.975      worse; dropped
+            within 400 um, toward the median cluster arrival (3)
+cts-bal-2   as cts-bal-1, within 300 um, toward the latest cluster,      2.911      5.310      worse; dropped
+            never past it (4)
+==========  ===========================================================  =========  ==========  ==================
+
+(1) The plan's own estimate of its latest sink (``clock_plan: latest sink 6.301 ns``, against 4.641 for the
+reference): counting a gate as three levels gave every free-running branch two more ``clkbuf`` levels (15 levels, 751
+buffers), so the tree grew later everywhere instead of the gated branches growing earlier; the run was stopped
+before the skew check. (2) After the tree is built a gate's output drives only its top buffer, whose input is no
+clock pin, so ``clock_plan::is_gate`` no longer knows it, and the sizing pass took the gate's clock pin for a sink;
+reading through the gates changed the sizing little (1,164 size steps either way). (3) and (4): the pass is in
+``runs/clock_balance_attempt.tcl`` (cts-bal-2's form; cts-bal-1 had no "never past the target" rule). A cluster is a
+clock gate or a leaf buffer of the free-running domain (194); three rounds moved 91, 64 and 55 clusters (cts-bal-1)
+and 66, 44 and 30 (cts-bal-2). The cluster arrivals widened from 2.75-4.64 ns to 2.79-4.74 and 2.75-5.40 ns. Each
+move adds a wire and a pin to one net and takes them from another, which moves every cluster under both nets and
+under the buffers above them, while the moves of a round are all chosen on the arrivals from before it; the
+clusters on nets that gained loads came out late, and the pass can only make a late cluster earlier by moving it
+up, which overshoots in turn.
+
+Not tried: a construction that carries each subtree's latency up as it merges (zero-skew merging of the kind the
+stock builder does, with gates counted by their delay), or a move pass that times each move before it keeps it.
+The core-clock skew stays a miss.
