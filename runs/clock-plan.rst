@@ -125,7 +125,7 @@ and the 1,194 registers and SRAM pins on no gate spread from 2.46 to 4.49 ns. Th
 ==========  ===========================================================  =========  ==========  ==================
 run         change                                                       skew (ns)  latest (ns) verdict
 ==========  ===========================================================  =========  ==========  ==================
-cplan-3     release-3's tree (gate counts as one level)                  2.035      4.491      the reference
+release-3   the planned tree (a gate counts as one level)                2.035      4.491      the reference
 cts-g3      a gate counts as three levels in its parent's tree           --         6.301 (1)  insertion; dropped
 cts-r0      sizing pass reads the registers behind each gate (2)         2.085      4.486      no gain; dropped
 cts-bal-1   clusters moved to nets of the same domain and polarity       2.561      4.975      worse; dropped
