@@ -118,6 +118,10 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_STAGE ?= 1
 export ECO_ROUTE_END_ITERATION = 24
 export ECO_SETUP_MARGIN = 0.05
+# transitions and loads within 10% of their limits: the flow's extraction read setup within 0.1 ns of sign-off's
+# (runs/, record rc-1), while the 20% of the earlier stages would send nets between 0.8 and 1 ns back to the router
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0.05
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl
 

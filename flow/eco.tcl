@@ -108,7 +108,8 @@ proc ::eco_detailed_route {} {
 
 set before [::eco_snapshot]
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# the round reads the route's own extraction, so its margins need not cover the estimates of the earlier stages
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 # the flow erases its own slack margins in the routing stages, so the round has margins of its own
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
