@@ -77,6 +77,10 @@ fp-2       9a19c55    global route, failed    --        -0.83       -2.2        
 fp-3       3434879    global route            --        -0.32       -1.14       -0.87      0         --      --
 release-3  891202a    make signoff, GDS       --        void        void        void       0         0       536,580
 rel3n      891202a    sign-off, nets renamed  --        +0.45       0.00        +0.08 ff   0         0       536,580
+cts-g3     44915d2    clock tree hook only    --        --          --          --         --        --      --
+cts-r0     44915d2    clock tree hook only    --        --          --          --         --        --      --
+cts-bal-1  44915d2    clock tree hook only    --        --          --          --         --        --      --
+cts-bal-2  44915d2    clock tree hook only    --        --          --          --         --        --      --
 =========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records
@@ -95,7 +99,8 @@ Records
   stalled detailed route and the layer derates.
 * ``rc-calibration.rst``: rc-1, the flow's wire and via parasitics fitted to sign-off's extraction of release-2, and
   the final report, global-route and placement figures before and after.
-* ``clock-plan.rst``: cplan-1, the planned tree of the core clock in place of the stock tree and its padding.
+* ``clock-plan.rst``: cplan-1, the planned tree of the core clock in place of the stock tree and its padding; cts-g3,
+  cts-r0, cts-bal-1 and cts-bal-2, four attempts at balancing its levels by delay (skew at the tree stage).
 * ``floorplan-dataflow.rst``: fp-1 to fp-3, the floorplan by data flow (FIFO in row 3, SRAM output buffers) and
   its global route with the fitted RC.
 * ``release-3.rst``: release-3, ``make signoff`` with the floorplan by data flow, the fitted RC and the planned clock

@@ -117,13 +117,18 @@ Closed (the history up to release-2 is in runs/history.rst):
 
 Open, each in signoff/pending with its figure:
 
-- A whole `make signoff` with the tree's net names fixed (commit 804dccc): until then the checks that release-3
+- A whole `make signoff` with the tree's net names fixed: run release-4 (`make signoff` from an empty build folder,
+  commit 44915d2) was started on this machine and had routed the block (0 violations, 121 nets over the antenna
+  ratio before its rounds, as release-3) when this README was written; until it ends, the checks that release-3
   could not run stand under pending rows (rtl, structure, equiv, crossings, gatesim, power, ir, parasitics, record,
   scan shift, the SDC read).
 - Core-clock skew 2.222 ns at ss against 0.6 ns: the planned tree balances levels, not delays, and one SRAM pin
-  hangs on a fast branch.
+  hangs on a fast branch. Four attempts to balance it by delay at the tree stage did not reduce it (runs/, record
+  clock-plan); a construction that carries each subtree's latency up as it merges is the open step.
 - Clock layers: 1,514 clock shapes on met1 and met2 outside their cells.
 - Electrical: 49 transitions at ss on antenna diodes of the rounds after the route, and one SRAM output
   (`u_membrane.u_ram_0.u_sram/dout1[11]`, 110.3 fF), where the repair after global routing put a buffer on the stub.
+  The ECO stage that repairs them on the route's own extraction is in the flow since commit 5448a2c (flow/eco.tcl,
+  before filler placement), but has not yet run on this design's routed block.
 - Not done: logic guided out of the centre channel (83% of the cells still sit between 0.4 and 0.7 of the width),
-  the ECO stage (flow/eco.tcl is not in the flow), a repair after the antenna diodes, and release 1.0.
+  and release 1.0.
