@@ -112,8 +112,8 @@ Closed (the history up to release-2 is in runs/history.rst):
 - Hand-off views (`make views`, `make check-views`): abstract LEF with the bands and keep-out open, one SDC per mode
   read in plain STA, Liberty for `func` and `shift` at ss, tt and ff checked against the block's own port timing,
   SPEF for the kit's min, nom and max rules, netlist; integration notes in doc/integration.rst.
-- CI (`make ci`) passed on clean clones of 77d0f4d and 804dccc (flow through placement, about 22 minutes each);
-  later commits change only documents, run records and the pending list.
+- CI (`make ci`) passed on clean clones of 77d0f4d, 804dccc and c45471b (flow through placement, about 22 minutes
+  each); later commits change only the ECO stage's margins, documents, run records and the pending list.
 
 Open, each in signoff/pending with its figure:
 
