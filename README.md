@@ -118,10 +118,10 @@ Closed (the history up to release-2 is in runs/history.rst):
 Open, each in signoff/pending with its figure:
 
 - A whole `make signoff` with the tree's net names fixed: run release-4 (`make signoff` from an empty build folder,
-  commit 44915d2) was started on this machine and had routed the block (0 violations, 121 nets over the antenna
-  ratio before its rounds, as release-3) when this README was written; until it ends, the checks that release-3
-  could not run stand under pending rows (rtl, structure, equiv, crossings, gatesim, power, ir, parasitics, record,
-  scan shift, the SDC read).
+  commit 44915d2) routed the block without violations, as release-3, but its second antenna round was still routing
+  (133 violations) when the session ended, so it has no sign-off figures (runs/, record release-4). Until a run
+  ends, the checks that release-3 could not run stand under pending rows (rtl, structure, equiv, crossings,
+  gatesim, power, ir, parasitics, record, scan shift, the SDC read).
 - Core-clock skew 2.222 ns at ss against 0.6 ns: the planned tree balances levels, not delays, and one SRAM pin
   hangs on a fast branch. Four attempts to balance it by delay at the tree stage did not reduce it (runs/, record
   clock-plan); a construction that carries each subtree's latency up as it merges is the open step.
