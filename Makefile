@@ -17,6 +17,16 @@ ORFS = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
     BANDS="$(BAND_FRACTIONS)"
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
+# the flow rebuilds by file dates; a checkout laid anew beside a kept build folder gets its unchanged files' recorded
+# dates back (scripts/keep_dates.py), so that a stage is redone when its inputs' content changes, not their dates
+KEEP_DATES := $(shell mkdir -p $(FLOW_BUILD) && $(PYTHON) scripts/keep_dates.py $(FLOW_BUILD) 2>&1 || echo "keep_dates failed")
+ifneq ($(findstring failed,$(KEEP_DATES))$(findstring cannot run,$(KEEP_DATES)),)
+$(error $(KEEP_DATES))
+endif
+ifneq ($(KEEP_DATES),)
+$(info $(KEEP_DATES))
+endif
+
 .PHONY: platform synth floorplan place place-gp place-dp cts grt route final gds ci-place check-floorplan check-floorplan-fails \
     check-setup check-setup-fails timing-synth timing-place timing-cts timing-grt timing-final clean-flow clean-synth \
     clean-floorplan clean-place clean-cts clean-route clean-finish
@@ -312,7 +322,10 @@ SIGNOFF_CONFIG = signoff/stanger_et.toml
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early test-keep-dates
+
+test-keep-dates:
+	bash tests/keep_dates_test.sh
 
 # function checks and the flow through global placement run side by side; the flow's own make is not run
 # under a parallel jobserver, whose jobs it does not order
@@ -325,7 +338,7 @@ ci:
 	echo "ci: function checks exit $$status, flow exit $$flow"; \
 	test $$status -eq 0 && test $$flow -eq 0
 
-ci-function: four-state four-state-fails
+ci-function: four-state four-state-fails test-keep-dates
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-function
 
 ci-flow: ci-place
