@@ -30,6 +30,9 @@ proc ::eco_extract {odb spef} {
     set script [file rootname $spef]_extract.tcl
     set handle [open $script w]
     puts $handle "read_db $odb"
+    puts $handle {foreach {via ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $via] setResistance $ohms
+    }}
     puts $handle "define_process_corner -ext_model_index 0 X"
     puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
     puts $handle "write_spef $spef"
@@ -94,9 +97,30 @@ proc ::eco_changed_nets {before} {
     return $changed
 }
 
+# the router can stop at its start with DRT-1231 on a pin of a net that the round did not touch, whose old wire
+# blocks the new access; that net's wire is destroyed too and the route started again
 proc ::eco_detailed_route {} {
     set passes [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
-    detailed_route -output_drc $::eco_drc -verbose 1 {*}$passes
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::eco_drc -verbose 1 {*}$passes} message]} {
+            break
+        }
+        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+            error $message
+        }
+        set split [string last / $pin_name]
+        set inst [$::eco_block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        set net NULL
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+            if {$iterm ne "NULL"} { set net [$iterm getNet] }
+        }
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error $message
+        }
+        puts "eco: DRT-1231 at $pin_name, the wire of [$net getName] destroyed, routing again"
+        odb::dbWire_destroy [$net getWire]
+    }
     set handle [open $::eco_drc]
     set violations [regexp -all -line {^violation type:} [read $handle]]
     close $handle
