@@ -15,6 +15,10 @@ namespace eval clock_plan {
   variable pin_caps [dict create]
   variable count 0
   variable gate_levels [dict create]
+  variable gates [dict create]
+  # input load of a new stage: the inverter step may put a clkinv_16 (0.038 pF) where a clkbuf_16 (0.007 pF) was
+  # planned, and the levels are grouped before that is known
+  variable stage_cap 0.0
 }
 
 # rows, for the nearest legal spot of a new buffer
@@ -136,6 +140,7 @@ proc clock_plan::add_buffer {prefix level location nodes} {
   [$inst findITerm X] connect $net
   connect $net $nodes
   set node [pin_node [$inst findITerm A] $level]
+  dict set node cap $clock_plan::stage_cap
   dict set node weight [weight $nodes]
   return $node
 }
@@ -245,10 +250,9 @@ proc clock_plan::grow {prefix nodes level} {
   return $built
 }
 
-# the loads of a clock net as nodes: registers, sram leaves, and clock gates with their own trees built; a gate
+# the loads of a clock net as nodes: registers, sram clock pins, and clock gates with their own trees built; a gate
 # drives one buffer beside it, because it is too weak for a spread net
 proc clock_plan::collect {prefix net} {
-  variable leaf_size
   set nodes {}
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
@@ -258,14 +262,9 @@ proc clock_plan::collect {prefix net} {
       $inst setPlacementStatus PLACED
       connect [output_net $inst] [list $top]
       dict set clock_plan::gate_levels [expr {[dict get $top level] + 1}] 1
+      dict set clock_plan::gates [$inst getName] [expr {[dict get $top level] + 1}]
       set node [pin_node $iterm [expr {[dict get $top level] + 1}]]
       dict set node weight [dict get $top weight]
-      lappend nodes $node
-    } elseif {[[$inst getMaster] isBlock]} {
-      # each sram clock pin on a leaf of its own
-      set pin [pin_node $iterm 0]
-      set node [add_buffer $prefix 1 [list [dict get $pin x] [dict get $pin y]] [list $pin]]
-      dict set node weight $leaf_size
       lappend nodes $node
     } else {
       lappend nodes [pin_node $iterm 0]
@@ -325,6 +324,11 @@ set clock_name clk
 set port [lindex [get_property [get_clocks $clock_name] sources] 0]
 set port_term [$clock_plan::block findBTerm [get_full_name $port]]
 set port_net [$port_term getNet]
+foreach stage_pin [list sky130_fd_sc_hd__clkinv_16/A $clock_plan::cell/A] {
+  foreach lib_pin [get_lib_pins -quiet */$stage_pin] {
+    set clock_plan::stage_cap [expr {max($clock_plan::stage_cap, [get_property $lib_pin capacitance])}]
+  }
+}
 set top [clock_plan::tree $clock_name $port_net [clock_plan::collect $clock_name $port_net] 1]
 
 # trunk from the port down the channel to the top of the tree, in equal steps
@@ -371,36 +375,252 @@ foreach inst [$clock_plan::block getInsts] {
 }
 puts "clock_plan: inverting levels $inverted"
 
-# balance: early subtrees get smaller drivers, from the top down, so that a whole subtree moves at once; a step is
-# kept only where the subtree stays within the latest sink, and the slew within the limit (0.20 ns at ss on the
-# registers is about 0.14 ns at tt)
-proc clock_plan::latest_below {pin} {
-  variable tree_names
-  set latest -1e9
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $load]
-    set inst [$iterm getInst]
-    if {[dict exists $tree_names [$inst getName]] || [is_gate $iterm]} {
-      set below [lindex [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] 0]
-      set latest [expr {max($latest, [latest_below $below])}]
-    } else {
-      set latest [expr {max($latest, [get_property $load arrival_max_rise])}]
-    }
-  }
-  return $latest
+
+# tree map, from the port down: every buffer and gate with its parent, its loads in the tree, and the clock pins
+# on its net
+namespace eval clock_plan {
+  variable tree_names [dict create]
+  variable parents [dict create]
+  variable children [dict create]
+  variable sinks [dict create]
+  variable cells [dict create]
+  variable outputs [dict create]
+  variable levels [dict create]
+  variable steps 0
 }
 
-proc clock_plan::worst_slew {pin} {
+foreach inst [$clock_plan::block getInsts] {
+  if {[regexp "^${clock_name}_(?:.*_)?l(\\d+)_\\d+\$" [$inst getName] -> level]} {
+    dict set clock_plan::tree_names [$inst getName] $level
+  }
+}
+
+proc clock_plan::map {net parent} {
+  variable tree_names
+  variable gates
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [[sta::sta_to_db_pin $load] getInst]
+    set name [$inst getName]
+    if {[dict exists $tree_names $name]} {
+      set level [dict get $tree_names $name]
+    } elseif {[dict exists $gates $name]} {
+      set level [dict get $gates $name]
+    } else {
+      dict lappend clock_plan::sinks $parent $load
+      continue
+    }
+    set cell [get_cells -of_objects $load]
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    dict set clock_plan::parents $name $parent
+    dict lappend clock_plan::children $parent $name
+    dict set clock_plan::cells $name [list $inst $cell]
+    dict set clock_plan::outputs $name $output
+    dict lappend clock_plan::levels $level $name
+    map [get_nets -of_objects $output] $name
+  }
+}
+
+# folding: a lone branch, a run of single-load buffers above a node, is taken out and the node is hung on the
+# nearest node one level up in the same gate's domain, where that net has room; the level count is kept, and so is
+# the polarity, since every level has one cell type
+proc clock_plan::domain {name} {
+  variable parents
+  variable gates
+  while {$name ne "" && ![dict exists $gates $name]} {
+    set name [dict get $parents $name]
+  }
+  return $name
+}
+
+proc clock_plan::net_load {name} {
+  set net [output_net [lindex [dict get $clock_plan::cells $name] 0]]
+  set nodes {}
+  foreach iterm [loads $net] {
+    lappend nodes [pin_node $iterm 0]
+  }
+  return [list [load $nodes] $nodes]
+}
+
+proc clock_plan::fold {} {
+  variable parents
+  variable children
+  variable sinks
+  variable gates
+  variable cells
+  variable levels
+  variable tree_names
+  variable fold_load
+  variable fold_reach
+  set folded 0
+  set removed {}
+  set hosts {}
+  dict for {name parent} $parents {
+    if {$parent eq "" || [dict exists $gates $parent] || [llength [dict get $children $parent]] < 2} {
+      continue
+    }
+    if {[dict exists $gates $name] || [dict exists $sinks $name] || [llength [dict get $children $name]] != 1} {
+      continue
+    }
+    set chain {}
+    set node $name
+    while {![dict exists $gates $node] && ![dict exists $sinks $node] && [llength [dict get $children $node]] == 1} {
+      lappend chain $node
+      set node [lindex [dict get $children $node] 0]
+    }
+    set kept 0
+    foreach sibling [dict get $children $parent] {
+      if {$sibling ni $removed} {
+        incr kept
+      }
+    }
+    set hosted [expr {$parent in $removed || $kept < 2}]
+    foreach link $chain {
+      if {$link in $hosts} {
+        set hosted 1
+      }
+    }
+    if {$hosted} {
+      continue
+    }
+    set level [expr {[dict exists $gates $node] ? [dict get $gates $node] : [dict get $tree_names $node]}]
+    set home [domain $parent]
+    lassign [location $node] x y
+    set best ""
+    foreach candidate [dict get $levels [expr {$level + 1}]] {
+      if {$candidate in $chain || $candidate in $removed || ([dict exists $children $candidate] \
+        && [llength [dict get $children $candidate]] == 1 && $candidate ni $hosts)} {
+        continue
+      }
+      if {[dict exists $gates $candidate] || [domain $candidate] ne $home} {
+        continue
+      }
+      lassign [location $candidate] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance > $fold_reach * 1000 || ($best ne "" && $distance >= [lindex $best 0])} {
+        continue
+      }
+      lassign [net_load $candidate] before nodes
+      lappend nodes [pin_node [[lindex [dict get $cells $node] 0] findITerm [input_name $node]] 0]
+      if {[load $nodes] <= $fold_load} {
+        set best [list $distance $candidate]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set target [output_net [lindex [dict get $cells [lindex $best 1]] 0]]
+    connect $target [list [pin_node [[lindex [dict get $cells $node] 0] findITerm [input_name $node]] 0]]
+    foreach link $chain {
+      set inst [lindex [dict get $cells $link] 0]
+      set net [output_net $inst]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      lappend removed $link
+    }
+    lappend hosts [lindex $best 1]
+    incr folded
+  }
+  return [list $folded [llength $removed]]
+}
+
+proc clock_plan::input_name {name} {
+  return [expr {[dict exists $clock_plan::gates $name] ? "CLK" : "A"}]
+}
+
+proc clock_plan::remap {net} {
+  foreach table {parents children sinks cells outputs levels} {
+    set clock_plan::$table [dict create]
+  }
+  map $net ""
+}
+
+# chains: a lone branch of single-load buffers is spread evenly between its parent and its load, so that each of
+# its stages drives a share of the wire and can be slowed by a smaller driver; stacked at the load, the stages were
+# 0.06 to 0.25 ns apiece and the branch could not be brought to the others' arrival
+proc clock_plan::location {name} {
+  lassign [[lindex [dict get $clock_plan::cells $name] 0] getLocation] x y
+  return [list $x $y]
+}
+
+proc clock_plan::spread {} {
+  variable children
+  variable parents
+  variable sinks
+  variable gates
+  variable cells
+  set moved 0
+  dict for {name parent} $parents {
+    if {[dict exists $gates $name] || [dict exists $gates $parent] || ![dict exists $cells $parent]} {
+      continue
+    }
+    if {[llength [dict get $children $parent]] < 2} {
+      continue
+    }
+    set chain {}
+    set node $name
+    while {![dict exists $gates $node] && ![dict exists $sinks $node] && [llength [dict get $children $node]] == 1} {
+      lappend chain $node
+      set node [lindex [dict get $children $node] 0]
+    }
+    if {[llength $chain] == 0} {
+      continue
+    }
+    lassign [location $parent] x0 y0
+    if {[dict exists $sinks $node] || [dict exists $gates $node]} {
+      lassign [location $node] x1 y1
+    } else {
+      set points [lmap child [dict get $children $node] {location $child}]
+      set x1 [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+      set y1 [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    }
+    set stages [expr {[llength $chain] + 1}]
+    set index 0
+    foreach link [concat $chain [list $node]] {
+      incr index
+      if {[dict exists $gates $link]} {
+        break
+      }
+      set x [expr {round($x0 + ($x1 - $x0) * double($index) / $stages)}]
+      set y [expr {round($y0 + ($y1 - $y0) * double($index) / $stages)}]
+      set inst [lindex [dict get $cells $link] 0]
+      $inst setLocation {*}[legal_point $x $y]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# arrivals of the clock's rising edge: at a clock pin, and at a stage output of either polarity
+proc clock_plan::sink_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc clock_plan::stage_arrival {name} {
+  set pin [dict get $clock_plan::outputs $name]
+  set values {}
+  foreach value [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] {
+    if {[string is double -strict $value] && $value > -1.0 && $value < 6.0} {
+      lappend values $value
+    }
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc clock_plan::worst_slew {name} {
   set worst 0.0
+  set pin [dict get $clock_plan::outputs $name]
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $load slew_max_rise])}]
+    set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
   }
   return $worst
 }
 
-# a new master drops the parasitics of the nets on its pins
-proc clock_plan::estimate {inst} {
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+proc clock_plan::resize {name master} {
+  lassign [dict get $clock_plan::cells $name] inst cell
+  $inst swapMaster $master
+  foreach pin [get_pins -of_objects $cell] {
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net]} {
       est::estimate_parasitic_net $net
@@ -408,38 +628,177 @@ proc clock_plan::estimate {inst} {
   }
 }
 
-set_propagated_clock [get_clocks $clock_name]
-estimate_parasitics -placement
-set clock_plan::tree_names [dict create]
-set tree_buffers {}
-foreach inst [$clock_plan::block getInsts] {
-  if {[regexp "^${clock_name}_(?:.*_)?l(\\d+)_\\d+\$" [$inst getName] -> level]} {
-    dict set clock_plan::tree_names [$inst getName] $level
-    lappend tree_buffers [list $level $inst]
-  }
-}
-proc clock_plan::output_pin {name} {
-  return [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
-}
-set latest [clock_plan::latest_below [clock_plan::output_pin $top_name]]
-set resized 0
-foreach pair [lsort -integer -decreasing -index 0 $tree_buffers] {
-  lassign $pair level inst
-  set pin [clock_plan::output_pin [$inst getName]]
-  set slew_limit [expr {$level == 1 ? 0.20 : 0.40}]
-  set family [regsub {_\d+$} [[$inst getMaster] getName] ""]
-  foreach size {8 4 2} {
-    set size [[ord::get_db] findMaster ${family}_$size]
-    set master [$inst getMaster]
-    $inst swapMaster $size
-    clock_plan::estimate $inst
-    if {[clock_plan::latest_below $pin] > $latest || [clock_plan::worst_slew $pin] > $slew_limit} {
-      $inst swapMaster $master
-      clock_plan::estimate $inst
-      break
+# earliest and latest clock pin below every node, from the leaves up
+proc clock_plan::survey {} {
+  variable levels
+  variable sinks
+  variable children
+  variable ends
+  foreach level [lsort -integer [dict keys $levels]] {
+    foreach name [dict get $levels $level] {
+      set pins {}
+      if {[dict exists $sinks $name]} {
+        lappend pins {*}[dict get $sinks $name]
+      }
+      if {[dict exists $children $name]} {
+        foreach child [dict get $children $name] {
+          lappend pins {*}[dict get $ends $child]
+        }
+      }
+      set early ""
+      set late ""
+      foreach pin $pins {
+        set arrival [sink_arrival $pin]
+        if {$early eq "" || $arrival < [lindex $early 0]} {
+          set early [list $arrival $pin]
+        }
+        if {$late eq "" || $arrival > [lindex $late 0]} {
+          set late [list $arrival $pin]
+        }
+      }
+      dict set ends $name [list [lindex $early 1] [lindex $late 1]]
     }
-    incr resized
   }
 }
-puts [format "clock_plan: latest sink %.3f ns, %d size steps" $latest $resized]
+
+# middle and latest arrival of a node's two end pins
+proc clock_plan::ends_of {name} {
+  lassign [dict get $clock_plan::ends $name] early late
+  set late_arrival [sink_arrival $late]
+  return [list [expr {([sink_arrival $early] + $late_arrival) / 2.0}] $late_arrival]
+}
+
+# the sizes of a node's family, smallest first
+proc clock_plan::sizes {name} {
+  set master [[lindex [dict get $clock_plan::cells $name] 0] getMaster]
+  set family [regsub {_\d+$} [$master getName] ""]
+  set found {}
+  foreach size {1 2 4 8 16} {
+    set candidate [[ord::get_db] findMaster ${family}_$size]
+    if {$candidate ne "NULL"} {
+      lappend found $candidate
+    }
+  }
+  return $found
+}
+
+# one pass from the top down: each node takes the size of its family that brings the middle of its earliest and
+# latest clock pins nearest to the target, and none of them past the latest pin; a node that cannot get there
+# leaves the rest to its loads, which are sized after it. The pins are read, not the node's output, since a
+# smaller driver also slows its loads through the slower transition
+proc clock_plan::trim {target latest} {
+  variable children
+  variable sinks
+  variable slow_tolerance
+  set moved 0
+  set queue [dict get $children ""]
+  while {[llength $queue]} {
+    set queue [lassign $queue name]
+    if {[dict exists $children $name]} {
+      lappend queue {*}[dict get $children $name]
+    }
+    lassign [ends_of $name] middle late
+    set miss [expr {max(abs($target - $middle), $late - $latest)}]
+    if {$miss < $slow_tolerance} {
+      continue
+    }
+    set inst [lindex [dict get $clock_plan::cells $name] 0]
+    set start [$inst getMaster]
+    set limit [expr {[dict exists $sinks $name] ? $clock_plan::leaf_slew : $clock_plan::branch_slew}]
+    set best [list $miss $start]
+    foreach candidate [sizes $name] {
+      if {$candidate eq $start} {
+        continue
+      }
+      resize $name $candidate
+      if {[worst_slew $name] > $limit} {
+        continue
+      }
+      lassign [ends_of $name] middle late
+      set miss [expr {max(abs($target - $middle), $late - $latest)}]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $candidate]
+      }
+    }
+    if {[$inst getMaster] ne [lindex $best 1]} {
+      resize $name [lindex $best 1]
+    }
+    if {[lindex $best 1] ne $start} {
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc clock_plan::masters {} {
+  set found [dict create]
+  dict for {name cell} $clock_plan::cells {
+    dict set found $name [[lindex $cell 0] getMaster]
+  }
+  return $found
+}
+
+namespace eval clock_plan {
+  # transition limits at ss: 0.20 ns on the registers is about 0.14 ns at tt
+  variable leaf_slew 0.20
+  variable branch_slew 0.40
+  variable slow_tolerance 0.01
+  # farthest neighbour (um) that a folded branch is hung on, and the load that its net may reach (pF)
+  variable fold_reach 700
+  variable fold_load 0.35
+  variable passes 6
+  # the middle of every node's clock pins is aimed this far below the latest pin (ns)
+  variable target_margin 0.03
+  variable ends [dict create]
+}
+
+set_propagated_clock [get_clocks $clock_name]
+clock_plan::map [get_nets [$port_net getName]] ""
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [clock_plan::fold] folded removed
+  puts "clock_plan: fold round $round, $folded branches hung on a neighbour, $removed buffers removed"
+  clock_plan::remap [get_nets [$port_net getName]]
+  if {$folded == 0} {
+    break
+  }
+}
+puts "clock_plan: chains spread, [clock_plan::spread] buffers moved"
+estimate_parasitics -placement
+
+# balance by delay: passes from the top down, each on a full arrival update, until the spread stops shrinking;
+# the best pass's sizes are kept
+set best_pass ""
+for {set pass 1} {$pass <= $clock_plan::passes} {incr pass} {
+  clock_plan::survey
+  set top_name [lindex [dict get $clock_plan::children ""] 0]
+  lassign [dict get $clock_plan::ends $top_name] early late
+  set earliest [clock_plan::sink_arrival $early]
+  set latest [clock_plan::sink_arrival $late]
+  set spread [expr {$latest - $earliest}]
+  puts [format "clock_plan: pass %d, clock pins from %.3f to %.3f ns" $pass $earliest $latest]
+  # the target stays where the first pass found the latest pin; aimed at each pass's latest, it ran away
+  # (4.79 to 5.26 ns in four passes)
+  if {$pass == 1} {
+    set target_latest $latest
+  }
+  if {$best_pass eq "" || $spread < [lindex $best_pass 0]} {
+    set best_pass [list $spread $pass [clock_plan::masters]]
+  }
+  if {$pass == $clock_plan::passes} {
+    break
+  }
+  set moved [clock_plan::trim [expr {$target_latest - $clock_plan::target_margin}] $target_latest]
+  if {$moved == 0} {
+    break
+  }
+}
+lassign $best_pass spread pass sizes
+set restored 0
+dict for {name master} $sizes {
+  if {[[lindex [dict get $clock_plan::cells $name] 0] getMaster] ne $master} {
+    clock_plan::resize $name $master
+    incr restored
+  }
+}
+puts [format "clock_plan: sizes of pass %d kept, spread %.3f ns" $pass $spread]
 unset_propagated_clock [get_clocks $clock_name]
