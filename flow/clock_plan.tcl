@@ -16,8 +16,8 @@ namespace eval clock_plan {
   variable count 0
   variable gate_levels [dict create]
   variable gates [dict create]
-  # input load of a new stage: the inverter step may put a clkinv_16 (0.038 pF) where a clkbuf_16 (0.007 pF) was
-  # planned, and the levels are grouped before that is known
+  # a new stage's input load: the inverter step may put a clkinv_16 (0.038 pF) where a clkbuf_16 (0.007 pF) was
+  # planned, and it runs after the levels are grouped
   variable stage_cap 0.0
 }
 
@@ -375,9 +375,7 @@ foreach inst [$clock_plan::block getInsts] {
 }
 puts "clock_plan: inverting levels $inverted"
 
-
-# tree map, from the port down: every buffer and gate with its parent, its loads in the tree, and the clock pins
-# on its net
+# tree map
 namespace eval clock_plan {
   variable tree_names [dict create]
   variable parents [dict create]
@@ -386,7 +384,6 @@ namespace eval clock_plan {
   variable cells [dict create]
   variable outputs [dict create]
   variable levels [dict create]
-  variable steps 0
 }
 
 foreach inst [$clock_plan::block getInsts] {
@@ -420,9 +417,12 @@ proc clock_plan::map {net parent} {
   }
 }
 
-# folding: a lone branch, a run of single-load buffers above a node, is taken out and the node is hung on the
-# nearest node one level up in the same gate's domain, where that net has room; the level count is kept, and so is
-# the polarity, since every level has one cell type
+# lone branches
+proc clock_plan::location {name} {
+  lassign [[lindex [dict get $clock_plan::cells $name] 0] getLocation] x y
+  return [list $x $y]
+}
+
 proc clock_plan::domain {name} {
   variable parents
   variable gates
@@ -432,15 +432,17 @@ proc clock_plan::domain {name} {
   return $name
 }
 
-proc clock_plan::net_load {name} {
-  set net [output_net [lindex [dict get $clock_plan::cells $name] 0]]
-  set nodes {}
-  foreach iterm [loads $net] {
-    lappend nodes [pin_node $iterm 0]
-  }
-  return [list [load $nodes] $nodes]
+proc clock_plan::net_nodes {name} {
+  return [lmap iterm [loads [output_net [lindex [dict get $clock_plan::cells $name] 0]]] {pin_node $iterm 0}]
 }
 
+proc clock_plan::input_node {name} {
+  set inst [lindex [dict get $clock_plan::cells $name] 0]
+  return [pin_node [$inst findITerm [expr {[dict exists $clock_plan::gates $name] ? "CLK" : "A"}]] 0]
+}
+
+# a run of single-load buffers above a node is taken out, and the node hangs on the nearest node one level up in
+# the same gate's domain. Depth and polarity stay as they were, since every level has one cell type
 proc clock_plan::fold {} {
   variable parents
   variable children
@@ -473,13 +475,14 @@ proc clock_plan::fold {} {
         incr kept
       }
     }
-    set hosted [expr {$parent in $removed || $kept < 2}]
+    # a chain that took a branch in this round stays, and so does the last load of a net
+    set blocked [expr {$parent in $removed || $kept < 2}]
     foreach link $chain {
       if {$link in $hosts} {
-        set hosted 1
+        set blocked 1
       }
     }
-    if {$hosted} {
+    if {$blocked} {
       continue
     }
     set level [expr {[dict exists $gates $node] ? [dict get $gates $node] : [dict get $tree_names $node]}]
@@ -499,9 +502,7 @@ proc clock_plan::fold {} {
       if {$distance > $fold_reach * 1000 || ($best ne "" && $distance >= [lindex $best 0])} {
         continue
       }
-      lassign [net_load $candidate] before nodes
-      lappend nodes [pin_node [[lindex [dict get $cells $node] 0] findITerm [input_name $node]] 0]
-      if {[load $nodes] <= $fold_load} {
+      if {[load [concat [net_nodes $candidate] [list [input_node $node]]]] <= $fold_load} {
         set best [list $distance $candidate]
       }
     }
@@ -509,7 +510,7 @@ proc clock_plan::fold {} {
       continue
     }
     set target [output_net [lindex [dict get $cells [lindex $best 1]] 0]]
-    connect $target [list [pin_node [[lindex [dict get $cells $node] 0] findITerm [input_name $node]] 0]]
+    connect $target [list [input_node $node]]
     foreach link $chain {
       set inst [lindex [dict get $cells $link] 0]
       set net [output_net $inst]
@@ -525,10 +526,6 @@ proc clock_plan::fold {} {
   return [list $folded [llength $removed]]
 }
 
-proc clock_plan::input_name {name} {
-  return [expr {[dict exists $clock_plan::gates $name] ? "CLK" : "A"}]
-}
-
 proc clock_plan::remap {net} {
   foreach table {parents children sinks cells outputs levels} {
     set clock_plan::$table [dict create]
@@ -536,14 +533,8 @@ proc clock_plan::remap {net} {
   map $net ""
 }
 
-# chains: a lone branch of single-load buffers is spread evenly between its parent and its load, so that each of
-# its stages drives a share of the wire and can be slowed by a smaller driver; stacked at the load, the stages were
-# 0.06 to 0.25 ns apiece and the branch could not be brought to the others' arrival
-proc clock_plan::location {name} {
-  lassign [[lindex [dict get $clock_plan::cells $name] 0] getLocation] x y
-  return [list $x $y]
-}
-
+# the chains that stay are spread evenly from parent to load, so that each stage drives a share of the wire and
+# a smaller driver can slow it. Stacked at the load, the stages took 0.06 to 0.25 ns each whatever their size
 proc clock_plan::spread {} {
   variable children
   variable parents
@@ -592,20 +583,8 @@ proc clock_plan::spread {} {
   return $moved
 }
 
-# arrivals of the clock's rising edge: at a clock pin, and at a stage output of either polarity
 proc clock_plan::sink_arrival {pin} {
   return [get_property $pin arrival_max_rise]
-}
-
-proc clock_plan::stage_arrival {name} {
-  set pin [dict get $clock_plan::outputs $name]
-  set values {}
-  foreach value [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] {
-    if {[string is double -strict $value] && $value > -1.0 && $value < 6.0} {
-      lappend values $value
-    }
-  }
-  return [tcl::mathfunc::min {*}$values]
 }
 
 proc clock_plan::worst_slew {name} {
@@ -628,7 +607,7 @@ proc clock_plan::resize {name master} {
   }
 }
 
-# earliest and latest clock pin below every node, from the leaves up
+# end pins of every node
 proc clock_plan::survey {} {
   variable levels
   variable sinks
@@ -661,14 +640,7 @@ proc clock_plan::survey {} {
   }
 }
 
-# middle and latest arrival of a node's two end pins
-proc clock_plan::ends_of {name} {
-  lassign [dict get $clock_plan::ends $name] early late
-  set late_arrival [sink_arrival $late]
-  return [list [expr {([sink_arrival $early] + $late_arrival) / 2.0}] $late_arrival]
-}
-
-# the sizes of a node's family, smallest first
+# family sizes
 proc clock_plan::sizes {name} {
   set master [[lindex [dict get $clock_plan::cells $name] 0] getMaster]
   set family [regsub {_\d+$} [$master getName] ""]
@@ -682,14 +654,18 @@ proc clock_plan::sizes {name} {
   return $found
 }
 
-# one pass from the top down: each node takes the size of its family that brings the middle of its earliest and
-# latest clock pins nearest to the target, and none of them past the latest pin; a node that cannot get there
-# leaves the rest to its loads, which are sized after it. The pins are read, not the node's output, since a
-# smaller driver also slows its loads through the slower transition
-proc clock_plan::trim {target latest} {
+# reach outside the band
+proc clock_plan::outside {name low high} {
+  lassign [dict get $clock_plan::ends $name] early late
+  return [expr {max([sink_arrival $late] - $high, $low - [sink_arrival $early])}]
+}
+
+# one sizing pass, top down. A trial is judged at the node's end pins rather than its output, since a smaller
+# driver also slows its loads through its transition, and nodes within the band are left alone so that the passes
+# settle
+proc clock_plan::trim {low high} {
   variable children
   variable sinks
-  variable slow_tolerance
   set moved 0
   set queue [dict get $children ""]
   while {[llength $queue]} {
@@ -697,9 +673,8 @@ proc clock_plan::trim {target latest} {
     if {[dict exists $children $name]} {
       lappend queue {*}[dict get $children $name]
     }
-    lassign [ends_of $name] middle late
-    set miss [expr {max(abs($target - $middle), $late - $latest)}]
-    if {$miss < $slow_tolerance} {
+    set miss [outside $name $low $high]
+    if {$miss <= 0.0} {
       continue
     }
     set inst [lindex [dict get $clock_plan::cells $name] 0]
@@ -714,8 +689,7 @@ proc clock_plan::trim {target latest} {
       if {[worst_slew $name] > $limit} {
         continue
       }
-      lassign [ends_of $name] middle late
-      set miss [expr {max(abs($target - $middle), $late - $latest)}]
+      set miss [outside $name $low $high]
       if {$miss < [lindex $best 0]} {
         set best [list $miss $candidate]
       }
@@ -742,13 +716,12 @@ namespace eval clock_plan {
   # transition limits at ss: 0.20 ns on the registers is about 0.14 ns at tt
   variable leaf_slew 0.20
   variable branch_slew 0.40
-  variable slow_tolerance 0.01
-  # farthest neighbour (um) that a folded branch is hung on, and the load that its net may reach (pF)
+  # farthest neighbour (um) for a folded branch, and the load (pF) its net may then reach
   variable fold_reach 700
   variable fold_load 0.35
-  variable passes 6
-  # the middle of every node's clock pins is aimed this far below the latest pin (ns)
-  variable target_margin 0.03
+  # sizing passes, and the band below the first pass's latest pin that every clock pin is brought into (ns)
+  variable passes 8
+  variable band 0.20
   variable ends [dict create]
 }
 
@@ -765,8 +738,7 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "clock_plan: chains spread, [clock_plan::spread] buffers moved"
 estimate_parasitics -placement
 
-# balance by delay: passes from the top down, each on a full arrival update, until the spread stops shrinking;
-# the best pass's sizes are kept
+# balance by delay
 set best_pass ""
 for {set pass 1} {$pass <= $clock_plan::passes} {incr pass} {
   clock_plan::survey
@@ -776,10 +748,10 @@ for {set pass 1} {$pass <= $clock_plan::passes} {incr pass} {
   set latest [clock_plan::sink_arrival $late]
   set spread [expr {$latest - $earliest}]
   puts [format "clock_plan: pass %d, clock pins from %.3f to %.3f ns" $pass $earliest $latest]
-  # the target stays where the first pass found the latest pin; aimed at each pass's latest, it ran away
-  # (4.79 to 5.26 ns in four passes)
+  # the band stays where the first pass found the latest pin; aimed at each pass's latest, the target ran away
+  # (4.79 to 5.26 ns in four passes, cts-d4)
   if {$pass == 1} {
-    set target_latest $latest
+    set high $latest
   }
   if {$best_pass eq "" || $spread < [lindex $best_pass 0]} {
     set best_pass [list $spread $pass [clock_plan::masters]]
@@ -787,17 +759,15 @@ for {set pass 1} {$pass <= $clock_plan::passes} {incr pass} {
   if {$pass == $clock_plan::passes} {
     break
   }
-  set moved [clock_plan::trim [expr {$target_latest - $clock_plan::target_margin}] $target_latest]
+  set moved [clock_plan::trim [expr {$high - $clock_plan::band}] $high]
   if {$moved == 0} {
     break
   }
 }
 lassign $best_pass spread pass sizes
-set restored 0
 dict for {name master} $sizes {
   if {[[lindex [dict get $clock_plan::cells $name] 0] getMaster] ne $master} {
     clock_plan::resize $name $master
-    incr restored
   }
 }
 puts [format "clock_plan: sizes of pass %d kept, spread %.3f ns" $pass $spread]
