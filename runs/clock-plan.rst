@@ -151,3 +151,108 @@ up, which overshoots in turn.
 Not tried: a construction that carries each subtree's latency up as it merges (zero-skew merging of the kind the
 stock builder does, with gates counted by their delay), or a move pass that times each move before it keeps it.
 The core-clock skew stays a miss.
+
+Balance by delay (cts-d0 to cts-d11)
+------------------------------------
+
+The planned tree balanced its branches by level count, while a level cost 0.08 to 0.65 ns at ss, set by its load and
+by the size that the old sizing pass left. The tree is now balanced by measured delay. Its construction changed in
+three places first:
+
+* A net above the leaves counts each new stage at the input of a ``clkinv_16`` (0.038 pF), because the inverter step
+  picks the cell only after the levels are grouped. Counted at the ``clkbuf_16`` input (0.007 pF), the nets that
+  drive inverter levels were estimated at a fifth of their pin load.
+* SRAM clock pins are sinks like the registers and no longer get a leaf of their own. With the load above, the tree
+  grew from 10 to 13 levels.
+* Lone branches are folded. Where a run of single-load buffers leads down to a node, the run is taken out and the
+  node hangs on the nearest node one level up in the same gate's domain, within 700 um and 0.35 pF. Depth and
+  polarity stay as they were, since every level has one cell type. The chains that stay are spread evenly between
+  parent and load, so that each stage drives a share of the wire.
+
+The balance then sizes the tree in passes from the top down. Each pass starts from a full arrival update at
+placement parasitics, which finds the earliest and latest clock pin below every buffer and gate. A node whose pins
+reach outside a band 0.2 ns wide below the first pass's latest pin tries every size of its family (``clkbuf`` and
+``clkinv`` 1 to 16, ``sdlclkp`` 1 to 4) and keeps the one that leaves its pins least outside. The two pins are read
+again after every trial, and the node's loads come after it and take up what it could not mend. A gate is sized and
+measured like any other node, so it counts by its delay, nested gates included. Its top buffer's input load counts
+too: in cts-d2 a ``sdlclkp_2`` took 0.42 ns driving a ``clkinv_4`` and 0.60 ns driving a ``clkinv_16``. The sizes of
+the pass with the smallest spread are kept.
+
+Runs cts-d0, cts-d8 and cts-d11 are ``make cts NUM_CORES=2`` on release-3's placement in the scratch clone, judged by
+``make clock-skew-cts``. The other runs load the database that the tree stage hands to ``flow/post_cts.tcl`` (written
+out at the hook's start in cts-d0) with the flow's two corners, run ``flow/clock_plan.tcl`` on 2 threads and are
+judged by ``scripts/clock_skew.tcl`` with ``PARASITICS=placement``, as ``make clock-skew-cts`` runs it, but without the
+detailed placement and repair that follow in the hook. cts-d11 (commit 4a3ac54) printed::
+
+    clock_plan: clk tree of 13 levels, 890 buffers
+    clock_plan: inverting levels 1 2 8 9 10 11 12 13
+    clock_plan: fold round 1, 23 branches hung on a neighbour, 32 buffers removed
+    clock_plan: fold round 2, 8 branches hung on a neighbour, 9 buffers removed
+    clock_plan: fold round 3, 2 branches hung on a neighbour, 4 buffers removed
+    clock_plan: chains spread, 47 buffers moved
+    clock_plan: pass 1, clock pins from 3.177 to 4.790 ns
+    clock_plan: pass 4, clock pins from 4.431 to 4.887 ns
+    clock_plan: pass 8, clock pins from 4.530 to 4.855 ns
+    clock_plan: sizes of pass 8 kept, spread 0.326 ns
+    clock_skew: latest 4.870 ns at u_regs.cfg_thresholds[41]$_SDFFE_PN1P_/CLK
+    clock_skew: earliest 4.542 ns at u_ts.clear_word[4]$_DFF_PN0_/CLK
+
+=================================================  ===============  ===============
+figure                                             cts-d0           cts-d11
+=================================================  ===============  ===============
+skew at ss (ns), target 0.5                        2.035            0.328
+skew at tt (ns)                                    1.291            0.276
+latest clock pin at ss (ns), target 3.5            4.491            4.870
+earliest clock pin at ss (ns)                      2.456            4.542
+clock pins over 150 ps at tt                       0                0
+core tree cells (walk from ``clk``, no gates)      726              832
+single-load stages (72 gates among them)           118              144
+setup WNS of the repair, first and last (ns)       -0.622, +0.027   -0.664, +0.006
+hold WNS of the repair, first and last (ns)        -0.259, +0.100   -0.049, +0.100
+hold buffers of the repair                         440              196
+tree stage, elapsed on 2 threads                   7 min 57 s       8 min 29 s
+=================================================  ===============  ===============
+
+cts-d0 rebuilt release-3's tree, and its skew figures equal the release-3 table above. The cell counts come from a
+scratch walk of ``4_cts.odb`` from the ``clk`` port, in the cts-d0 column from the walk of release-3's database.
+cts-d0's stage time includes writing out the hook's input database. The same script at ``ff_n40C_1v95``, run by hand on cts-d11's
+database, read 0.240 ns of skew and no pins over 150 ps.
+
+========  ==============================================================  ==============  ===========  ==========
+run       change                                                          skew ss/tt      latest (ns)  verdict
+========  ==============================================================  ==============  ===========  ==========
+cts-d0    release-3's code (commit f955580)                               2.035 / 1.291   4.491        reference
+cts-d1    stage load, sram pins as sinks, chains spread, bottom-up        1.124 / 0.692   4.813        kept
+          downsizing of each node's loads toward its latest load
+cts-d2    folding (400 um, 0.25 pF), what a driver cannot give passed     1.183 / 0.717   5.103        replaced
+          to its loads
+cts-d3    arrivals read from the port, two rounds a node (744 s)          1.192 / 0.661   5.264        replaced
+cts-d4    passes from the top down on output arrivals, target at each     0.658 / 0.461   5.124        replaced
+          pass's latest pin, folding within 700 um and 0.35 pF
+cts-d5    as cts-d4, target fixed at the first pass                       0.692 / 0.488   5.058        replaced
+cts-d6    as cts-d5, end pins read after every trial, every size tried    0.387 / 0.262   4.922        kept
+cts-d7    as cts-d6, upper levels grouped in threes                       --              --           dropped
+cts-d8    ``make cts`` with cts-d6's code (commit 4170348)                0.381 / 0.260   4.919        superseded
+cts-d9    band of 0.25 ns, nodes within it left alone, 6 passes           0.355 / 0.286   4.851        kept
+cts-d10   band of 0.20 ns, 8 passes                                       0.326 / 0.273   4.855        kept
+cts-d11   ``make cts`` with cts-d10's code (commit 4a3ac54)               0.328 / 0.276   4.870        result
+========  ==============================================================  ==============  ===========  ==========
+
+In cts-d1 to cts-d3 the bottom-up pass left whole regions early: a node sized to match its siblings moved its parent
+too, through its input load, and what it passed down to its own loads came out unequal. The west branch of
+``u_ingest`` stayed 0.8 ns early behind ``clkinv_1`` cells. Passes from the top down on a full update fixed that. In
+cts-d7 the upper levels took 11 levels instead of 13, but the first pass's latest pin rose from 4.790 to 4.884 ns, and
+the run was stopped after three passes.
+
+Open:
+
+* Insertion is 4.870 ns at ss (cts-d11) against the target of 3.5 ns, and later than release-3's 4.491 ns. The band
+  hangs below the first pass's latest pin (4.790 ns), found with every cell at its largest size, and no pass brought
+  the latest pin below it. The latest path runs through five ``clkbuf_16`` levels of 0.39 to 0.58 ns each, on nets
+  of 0.09 to 0.24 pF (``report_net`` at placement parasitics). Every clock pin is 13 stages from the port, against
+  the nine of the specification.
+* 144 stages drive a single load. 72 are the gates, which drive their top buffer by construction, and the rest are
+  runs that the folding could not place: inside a gate's domain, or with no neighbour in reach that had room.
+* The balance reads the slow corner only. tt and ff follow it but are not aimed at.
+* No global or detailed route was run. Skew with extracted parasitics and the clock layers
+  (``rules/clock_layers.py``) are not checked, and the tree hook now takes about 5 minutes of the stage.
