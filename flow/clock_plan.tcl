@@ -534,7 +534,7 @@ proc clock_plan::remap {net} {
 }
 
 # the chains that stay are spread evenly from parent to load, so that each stage drives a share of the wire and
-# a smaller driver can slow it. Stacked at the load, the stages took 0.06 to 0.25 ns each whatever their size
+# a smaller driver can slow it. Stacked at the load, the stages took 0.06 to 0.26 ns each at any size
 proc clock_plan::spread {} {
   variable children
   variable parents

@@ -152,7 +152,7 @@ Not tried: a construction that carries each subtree's latency up as it merges (z
 stock builder does, with gates counted by their delay), or a move pass that times each move before it keeps it.
 The core-clock skew stays a miss.
 
-Balance by delay (cts-d0 to cts-d11)
+Balance by delay (cts-d0 to cts-d14)
 ------------------------------------
 
 The planned tree balanced its branches by level count, while a level cost 0.08 to 0.65 ns at ss, set by its load and
@@ -236,13 +236,20 @@ cts-d8    ``make cts`` with cts-d6's code (commit 4170348)                0.381 
 cts-d9    band of 0.25 ns, nodes within it left alone, 6 passes           0.355 / 0.286   4.851        kept
 cts-d10   band of 0.20 ns, 8 passes                                       0.326 / 0.273   4.855        kept
 cts-d11   ``make cts`` with cts-d10's code (commit 4a3ac54)               0.328 / 0.276   4.870        result
+cts-d12   as cts-d10, load limit above the leaves 0.18 pF                 --              --           dropped
+cts-d13   as cts-d10, load limit above the leaves 0.32 pF                 0.797 / 0.572   4.470        dropped
+cts-d14   as cts-d10, load limit 0.28 pF, folding up to 0.40 pF           0.586 / 0.487   4.868        dropped
 ========  ==============================================================  ==============  ===========  ==========
 
 In cts-d1 to cts-d3 the bottom-up pass left whole regions early: a node sized to match its siblings moved its parent
 too, through its input load, and what it passed down to its own loads came out unequal. The west branch of
 ``u_ingest`` stayed 0.8 ns early behind ``clkinv_1`` cells. Passes from the top down on a full update fixed that. In
 cts-d7 the upper levels took 11 levels instead of 13, but the first pass's latest pin rose from 4.790 to 4.884 ns, and
-the run was stopped after three passes.
+the run was stopped after three passes. The load limit above the leaves sets the depth: at 0.18 pF (cts-d12) the
+tree took 17 levels and its first pass's latest pin was 5.695 ns, so the run was stopped there. At 0.32 pF (cts-d13)
+it took 9 levels and the latest pin came down to 4.470 ns, but no branch could be folded within 0.35 pF, the passes
+stopped with pins from 3.673 ns, and 13 pins were over 150 ps at tt. 0.28 pF (cts-d14) gave 11 levels and neither
+gain. The limit stays at 0.25 pF.
 
 Open:
 
@@ -250,7 +257,8 @@ Open:
   hangs below the first pass's latest pin (4.790 ns), found with every cell at its largest size, and no pass brought
   the latest pin below it. The latest path runs through five ``clkbuf_16`` levels of 0.39 to 0.58 ns each, on nets
   of 0.09 to 0.24 pF (``report_net`` at placement parasitics). Every clock pin is 13 stages from the port, against
-  the nine of the specification.
+  the nine of the specification. A shallower construction that the passes can still balance is the next step,
+  since cts-d13's tree of 9 levels had its latest pin at 4.185 ns before the passes.
 * 144 stages drive a single load. 72 are the gates, which drive their top buffer by construction, and the rest are
   runs that the folding could not place: inside a gate's domain, or with no neighbour in reach that had room.
 * The balance reads the slow corner only. tt and ff follow it but are not aimed at.
