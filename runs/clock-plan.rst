@@ -215,14 +215,14 @@ tree stage, elapsed on 2 threads                   7 min 57 s       8 min 29 s
 
 cts-d0 rebuilt release-3's tree, and its skew figures equal the release-3 table above. The cell counts come from a
 scratch walk of ``4_cts.odb`` from the ``clk`` port, in the cts-d0 column from the walk of release-3's database.
-cts-d0's stage time includes writing out the hook's input database. The same script at ``ff_n40C_1v95``, run by hand on cts-d11's
-database, read 0.240 ns of skew and no pins over 150 ps.
+cts-d0's stage time includes writing out the hook's input database. The same script at ``ff_n40C_1v95``, run by
+hand on cts-d11's database, read 0.240 ns of skew and no pins over 150 ps.
 
-========  ==============================================================  ==============  ===========  ==========
+========  ==============================================================  ==============  ===========  =================
 run       change                                                          skew ss/tt      latest (ns)  verdict
-========  ==============================================================  ==============  ===========  ==========
+========  ==============================================================  ==============  ===========  =================
 cts-d0    release-3's code (commit f955580)                               2.035 / 1.291   4.491        reference
-cts-d1    stage load, sram pins as sinks, chains spread, bottom-up        1.124 / 0.692   4.813        kept
+cts-d1    stage load, sram pins as sinks, chains spread, bottom-up        1.124 / 0.692   4.813        construction kept
           downsizing of each node's loads toward its latest load
 cts-d2    folding (400 um, 0.25 pF), what a driver cannot give passed     1.183 / 0.717   5.103        replaced
           to its loads
@@ -230,16 +230,16 @@ cts-d3    arrivals read from the port, two rounds a node (744 s)          1.192 
 cts-d4    passes from the top down on output arrivals, target at each     0.658 / 0.461   5.124        replaced
           pass's latest pin, folding within 700 um and 0.35 pF
 cts-d5    as cts-d4, target fixed at the first pass                       0.692 / 0.488   5.058        replaced
-cts-d6    as cts-d5, end pins read after every trial, every size tried    0.387 / 0.262   4.922        kept
+cts-d6    as cts-d5, end pins read after every trial, every size tried    0.387 / 0.262   4.922        replaced
 cts-d7    as cts-d6, upper levels grouped in threes                       --              --           dropped
 cts-d8    ``make cts`` with cts-d6's code (commit 4170348)                0.381 / 0.260   4.919        superseded
-cts-d9    band of 0.25 ns, nodes within it left alone, 6 passes           0.355 / 0.286   4.851        kept
+cts-d9    band of 0.25 ns, nodes within it left alone, 6 passes           0.355 / 0.286   4.851        replaced
 cts-d10   band of 0.20 ns, 8 passes                                       0.326 / 0.273   4.855        kept
 cts-d11   ``make cts`` with cts-d10's code (commit 4a3ac54)               0.328 / 0.276   4.870        result
 cts-d12   as cts-d10, load limit above the leaves 0.18 pF                 --              --           dropped
 cts-d13   as cts-d10, load limit above the leaves 0.32 pF                 0.797 / 0.572   4.470        dropped
 cts-d14   as cts-d10, load limit 0.28 pF, folding up to 0.40 pF           0.586 / 0.487   4.868        dropped
-========  ==============================================================  ==============  ===========  ==========
+========  ==============================================================  ==============  ===========  =================
 
 In cts-d1 to cts-d3 the bottom-up pass left whole regions early: a node sized to match its siblings moved its parent
 too, through its input load, and what it passed down to its own loads came out unequal. The west branch of
