@@ -152,7 +152,7 @@ Not tried: a construction that carries each subtree's latency up as it merges (z
 stock builder does, with gates counted by their delay), or a move pass that times each move before it keeps it.
 The core-clock skew stays a miss.
 
-Balance by delay (cts-d0 to cts-d14)
+Balance by delay (cts-d0 to cts-d17)
 ------------------------------------
 
 The planned tree balanced its branches by level count, while a level cost 0.08 to 0.65 ns at ss, set by its load and
@@ -239,6 +239,9 @@ cts-d11   ``make cts`` with cts-d10's code (commit 4a3ac54)               0.328 
 cts-d12   as cts-d10, load limit above the leaves 0.18 pF                 --              --           dropped
 cts-d13   as cts-d10, load limit above the leaves 0.32 pF                 0.797 / 0.572   4.470        dropped
 cts-d14   as cts-d10, load limit 0.28 pF, folding up to 0.40 pF           0.586 / 0.487   4.868        dropped
+cts-d15   as cts-d13, folding up to 0.45 pF, 0.50 ns above the leaves     0.550 / 0.467   4.304        dropped
+cts-d16   as cts-d10, no trial may take a node's latest pin later         0.459 / 0.324   4.858        dropped
+cts-d17   as cts-d15, with the rule of cts-d16                            0.734 / 0.471   4.299        dropped
 ========  ==============================================================  ==============  ===========  =================
 
 In cts-d1 to cts-d3 the bottom-up pass left whole regions early: a node sized to match its siblings moved its parent
@@ -249,7 +252,11 @@ the run was stopped after three passes. The load limit above the leaves sets the
 tree took 17 levels and its first pass's latest pin was 5.695 ns, so the run was stopped there. At 0.32 pF (cts-d13)
 it took 9 levels and the latest pin came down to 4.470 ns, but no branch could be folded within 0.35 pF, the passes
 stopped with pins from 3.673 ns, and 13 pins were over 150 ps at tt. 0.28 pF (cts-d14) gave 11 levels and neither
-gain. The limit stays at 0.25 pF.
+gain. With a looser folding load and transition (cts-d15) the 9-level tree still folded no branch, and the registers
+behind ``u_filter.u_clock_gate.u_gate`` and a second gate stayed earliest at 3.754 ns. The passes there also slowed the
+trunk inverter to ``clkinv_8`` to lift those pins, which moved every pin later. Forbidding a trial to move a node's
+latest pin later (cts-d16, cts-d17) stopped the passes early and left more skew in both trees. The limit stays at
+0.25 pF.
 
 Open:
 
