@@ -239,7 +239,7 @@ cts-d11   ``make cts`` with cts-d10's code (commit 4a3ac54)               0.328 
 cts-d12   as cts-d10, load limit above the leaves 0.18 pF                 --              --           dropped
 cts-d13   as cts-d10, load limit above the leaves 0.32 pF                 0.797 / 0.572   4.470        dropped
 cts-d14   as cts-d10, load limit 0.28 pF, folding up to 0.40 pF           0.586 / 0.487   4.868        dropped
-cts-d15   as cts-d13, folding up to 0.45 pF, 0.50 ns above the leaves     0.550 / 0.467   4.304        dropped
+cts-d15   as cts-d13, folding to 0.45 pF, transitions to 0.50 ns          0.550 / 0.467   4.304        dropped
 cts-d16   as cts-d10, no trial may take a node's latest pin later         0.459 / 0.324   4.858        dropped
 cts-d17   as cts-d15, with the rule of cts-d16                            0.734 / 0.471   4.299        dropped
 ========  ==============================================================  ==============  ===========  =================
