@@ -455,25 +455,30 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters on met4 at the north edge, over the centre channel. One ``clkinv_16`` beside the port drives the trunk
-down the channel to the top of the tree, and eight levels below it reach every register and SRAM clock pin, so that
-every sink is nine stages from the port. The tree is built from the registers up by ``flow/clock_plan.tcl`` after the
-stock builder, which builds the ``pclk`` tree only. Each clock gate is placed beside the top buffer of its own
-registers' tree, which it drives alone, and joins its parent's tree one level above that buffer; the gates sit on
-levels 3 to 5, the filter's gate (with twelve gates behind it) highest. Each SRAM clock pin has a leaf of its own.
+down the channel to the top of the tree, and the levels below it reach every register and SRAM clock pin at the same
+depth (13 stages from the port on the release-3 placement). The tree is built from the registers up by
+``flow/clock_plan.tcl`` after the stock builder, which builds the ``pclk`` tree only. Each clock gate is placed beside
+the top buffer of its own registers' tree, which it drives alone, and joins its parent's tree one level above that
+buffer. SRAM clock pins are grouped with the registers around them.
 
-=========  ==================================================================================================
-levels     cells and loads
-=========  ==================================================================================================
-1, 2       ``clkinv`` (sizes 2 to 16); a leaf carries about 14 registers and at most 0.10 pF (estimated, met3)
-3 to 5     ``clkbuf`` (sizes 2 to 16) and the clock gates (``sdlclkp_4``); at most 0.25 pF a net
-6 to 9     ``clkinv``; level 9 is the trunk inverter at the port
-=========  ==================================================================================================
+=============  ==============================================================================================
+levels         cells and loads
+=============  ==============================================================================================
+leaves         ``clkinv``; a leaf carries about 14 registers and at most 0.10 pF (estimated, met3)
+middle         ``clkbuf`` and the clock gates (``sdlclkp``); at most 0.25 pF a net, each new stage counted at
+               the input load of a ``clkinv_16`` (0.038 pF), since the cell is chosen after grouping
+top            ``clkinv``; the last is the trunk inverter at the port
+=============  ==============================================================================================
 
 Inverters take every level that no gate takes, in even numbers between gate levels, so that every register and gate
-sees the clock upright. Driver sizes are then reduced on early subtrees from the top down, as long as the subtree
-stays within the latest sink and the register pins within 0.20 ns of transition at ss. A subtree of level n holds
-14 x 4^(n-1) registers. The level numbers above follow the netlist of run cplan-1 and are recomputed from the gates
-on each run. Clock nets above the leaf buffers are meant for met3 and met4 only.
+sees the clock upright. A run of buffers that each drive a single load is taken out, and the node below it hangs on
+a nearby node one level up in the same gate's domain (within 700 um and 0.35 pF), which keeps depth and polarity.
+
+The tree is then balanced by delay, not by level count. Up to eight passes from the top down each start from a full
+arrival update at ss with placement parasitics. A node, clock gates included, whose earliest or latest clock pin lies
+outside a band 0.2 ns wide below the first pass's latest pin tries every size of its cell family and keeps the size
+that leaves its pins least outside the band. The sizes of the pass with the smallest spread are kept. Register pins
+stay within 0.20 ns of transition at ss. Clock nets above the leaf buffers are meant for met3 and met4 only.
 
 Power grid
 ~~~~~~~~~~
