@@ -78,6 +78,7 @@ fp-3       3434879    global route            --        -0.32       -1.14       
 release-3  891202a    make signoff, GDS       --        void        void        void       0         0       536,580
 rel3n      891202a    sign-off, nets renamed  --        +0.45       0.00        +0.08 ff   0         0       536,580
 release-4  44915d2    antenna rounds, stopped --        --          --          --         0         0       --
+release-5  93cb7d4    make signoff, views     --        +0.446      0.00        +0.084 ff  0         0       536,682
 cts-g3     44915d2    clock tree hook only    --        --          --          --         --        --      --
 cts-r0     44915d2    clock tree hook only    --        --          --          --         --        --      --
 cts-bal-1  44915d2    clock tree hook only    --        --          --          --         --        --      --
@@ -106,6 +107,7 @@ Records
   its global route with the fitted RC.
 * ``release-3.rst``: release-3, ``make signoff`` with the floorplan by data flow, the fitted RC and the planned clock
   tree, and rel3n, sign-off on its database with the clock nets renamed.
+* ``release-5.rst``: release-5, the first whole sign-off without the naming fault, with the ECO stage.
 * ``release-4.rst``: release-4, ``make signoff`` from empty with the tree's nets named apart, stopped by the
   session's end in its antenna rounds.
 * ``history.rst``: what was closed and open up to release-2, moved out of the README.

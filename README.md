@@ -12,39 +12,39 @@ own floorplan, power-grid, scan, clock-tree and repair hooks.
 
 *Routed block of run release-3 (`make signoff` from empty, commit 891202a), drawn by `make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4 and met5 straps. The keep-out is the empty lower left corner.*
 
-The design is **not signed off**. `make signoff` from an empty build folder (run release-3, commit 891202a, 3 h 45 min on 8
-threads) routes the block without violations, leaves no net over the antenna ratio after three antenna rounds, and
-passes routing, drc, lvs and the frozen die area in sign-off. Its planned clock tree gave each net its buffer's name,
-which stopped seven sign-off checks and the scan-shift simulation and voided its timing; that is fixed at commit
-804dccc but not yet run end to end. On a copy of the same routed database with those nets renamed (rel3n), sign-off
-passes setup at ss (+0.446 ns), hold at every corner, clock transitions and port skew; still open are 49 transitions
-on antenna diodes and one SRAM output load (electrical), core-clock skew (2.222 ns at ss against 0.6) and clock
-layers (1,514 shapes), each in signoff/pending.
+The design is **not signed off**. Run release-5 (`make signoff` at commit 93cb7d4, continued from release-4's global
+route; runs/, record release-5) is the first whole sign-off without the clock-net naming fault: routing, antennas,
+drc, lvs, setup and hold in both modes at every corner, power, IR drop, structure, equivalence, crossings and the
+gate-level simulation pass. Sign-off leaves electrical open (36 transitions on antenna diodes at ss, one SRAM output
+load), and the project's own checks miss core-clock skew (2.222 ns at ss against 0.6) and clock layers (1,514
+shapes). A delay-balanced clock tree is in the flow since commit b444365 (0.328 ns at ss at the tree stage), but no
+routed run has used it yet.
 
 ## Targets and results
 
-Figures name the run that made them; release-3 is `make signoff` from an empty build folder at commit 891202a
-(runs/, record release-3). Figures on paths through an SRAM, the power and the IR drop rest on the SRAM's
+Figures name the run that made them; release-5 is `make signoff` at commit 93cb7d4, continued from the global route
+of release-4, a run from an empty build folder whose stages up to there have the same inputs (runs/, record
+release-5). Figures on paths through an SRAM, the power and the IR drop rest on the SRAM's
 typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | bench run `workload` on RTL, commit 70d1154; sign-off's bench check on release-3 |
+| sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | bench run `workload` on RTL, commit 70d1154; sign-off's bench check on release-5 |
 | latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | bench run `latency` on RTL, commit 70d1154 |
-| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.446 ns (rel3n); release-2: -1.180 ns, 39 endpoints | release-3 (rel3n: sign-off on release-3 with its clock nets renamed) |
-| hold at ss and ff | slack at least 0 | +0.309 ns at ss, +0.083 ns at ff (rel3n) | release-3 (rel3n: sign-off on release-3 with its clock nets renamed) |
-| `shift` mode | slack at least 0 | +13.777 ns setup at ss, hold as `func` (rel3n) | release-3 (rel3n) |
-| core-clock skew | at most 0.6 ns | 2.222 ns at ss, 1.420 at tt, 1.067 at ff (missed; rel3n, extracted again) | `scripts/clock_skew.tcl` on release-3 |
-| clock transition | at most 150 ps at tt | 142 ps worst, 0 pins over (rel3n); release-2: 131 pins over | release-3 (rel3n) |
-| static IR drop | at most 3% a rail | 0.107% on VDD, 0.108% on VSS (rel3n) (estimate) | release-3 (rel3n) |
-| clock nets above the leaves on met3 and met4 | 0 violations | 1,514 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-3 |
-| empty site beside every cell with six or more signal pins | 0 violations | 0 | `rules/cell_padding.py` on release-3 |
-| no met4 of the block in the two bands | 0 violations | 0 | `rules/band_wires.py` on release-3 |
-| antenna ratio | 0 nets over | 0 nets over (sign-off); 121 after the route, 0 after three rounds | release-3 (sign-off) |
-| transitions and loads | 0 pins over | 49 transitions at ss on antenna diodes, 0 at tt and ff; one SRAM `dout1` pin at 110.3 fF (missed; rel3n) | release-3 (rel3n) |
-| DRC and LVS | 0 | 0 and 0: drc (236 KLayout rules) and lvs pass | release-3 (sign-off) |
+| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.446 ns; release-2: -1.180 ns, 39 endpoints | release-5 (sign-off) |
+| hold at ss and ff | slack at least 0 | +0.308 ns at ss, +0.084 ns at ff | release-5 (sign-off) |
+| `shift` mode | slack at least 0 | +13.436 ns setup at ss, hold as `func`; scan shift 0 misses over eight chains | release-5 (sign-off, `make scan-shift`) |
+| core-clock skew | at most 0.6 ns | 2.222 ns at ss, 1.420 at tt, 1.067 at ff (missed); the new tree: 0.328 ns at ss, 0.276 at tt at the tree stage, not yet routed | `scripts/clock_skew.tcl` on release-5; cts-d11 |
+| clock transition | at most 150 ps at tt | 142 ps worst (sign-off); release-2: 131 pins over | release-5 (sign-off) |
+| static IR drop | at most 3% a rail | 0.108%, 1.95 mV, worst rail (estimate) | release-5 (sign-off) |
+| clock nets above the leaves on met3 and met4 | 0 violations | 1,514 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-5 |
+| empty site beside every cell with six or more signal pins | 0 violations | 0 | `rules/cell_padding.py` on release-5 |
+| no met4 of the block in the two bands | 0 violations | 0 | `rules/band_wires.py` on release-5 |
+| antenna ratio | 0 nets over | 0 nets over (sign-off); 121 after the route, 0 after three rounds | release-5 (sign-off) |
+| transitions and loads | 0 pins over | 36 transitions at ss on antenna diodes (49 without the ECO stage), 0 at tt and ff; one SRAM `dout1` pin at 113 fF (missed) | release-5 (sign-off) |
+| DRC and LVS | 0 | drc and lvs pass | release-5 (sign-off) |
 | starting utilization | 45% | 46.2% of the core less the keep-out after routing | `scripts/check_floorplan.py` on release-3 |
-| die area (frozen at RTL freeze) | at most 6,440,446 um2 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | release-3 |
+| die area (frozen at RTL freeze) | at most 6,440,446 um2 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | release-5 (sign-off) |
 | line and branch coverage | at least 90% | 99.3% lines, 97.5% branches | `signoff run --only coverage`, commit 0c7ff6b |
 | mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | `signoff run --only mutants`, commit 1ccad3c |
 
@@ -117,18 +117,17 @@ Closed (the history up to release-2 is in runs/history.rst):
 
 Open, each in signoff/pending with its figure:
 
-- A whole `make signoff` with the tree's net names fixed: run release-4 (`make signoff` from an empty build folder,
-  commit 44915d2) routed the block without violations, as release-3, but its second antenna round was still routing
-  (133 violations) when the session ended, so it has no sign-off figures (runs/, record release-4). Until a run
-  ends, the checks that release-3 could not run stand under pending rows (rtl, structure, equiv, crossings,
-  gatesim, power, ir, parasitics, record, scan shift, the SDC read).
-- Core-clock skew 2.222 ns at ss against 0.6 ns: the planned tree balances levels, not delays, and one SRAM pin
-  hangs on a fast branch. Four attempts to balance it by delay at the tree stage did not reduce it (runs/, record
-  clock-plan); a construction that carries each subtree's latency up as it merges is the open step.
-- Clock layers: 1,514 clock shapes on met1 and met2 outside their cells.
-- Electrical: 49 transitions at ss on antenna diodes of the rounds after the route, and one SRAM output
-  (`u_membrane.u_ram_0.u_sram/dout1[11]`, 110.3 fF), where the repair after global routing put a buffer on the stub.
-  The ECO stage that repairs them on the route's own extraction is in the flow since commit 5448a2c (flow/eco.tcl,
-  before filler placement), but has not yet run on this design's routed block.
-- Not done: logic guided out of the centre channel (83% of the cells still sit between 0.4 and 0.7 of the width),
-  and release 1.0.
+- Electrical: 36 transitions at ss on antenna diodes and one SRAM output (`u_membrane.u_ram_0.u_sram/dout1[11]`,
+  113 fF). The ECO stage (flow/eco.tcl) ran for the first time in release-5: it rerouted 49 nets cleanly and took
+  the transitions from 49 to 36, but its repair judged nets on wire-load models, not on the route's extraction.
+- Core-clock skew: 2.222 ns at ss on release-5 (old tree). The delay-balanced tree (commit b444365, record
+  clock-plan) reads 0.328 ns at the tree stage and 0.338 ns after global routing, with insertion 4.87 ns at ss
+  against its 3.5 ns target; it needs a routed run.
+- Clock layers: 1,514 shapes on 274 nets; met2 segments up to 477 um show that the global route's clock layer range
+  did not bind these nets.
+- `signoff run --record` on a clean run (runs/signoff.csv still holds release-2's figures), logic guided out of the
+  centre channel, and release 1.0.
+- A whole run needs about 6 hours on 13 threads of this machine (route stage 3 h 25 min). Make now keeps a build
+  folder across checkouts (scripts/keep_dates.py), so a run can go on from its last finished stage.
+- CI passed on a clean clone of 93cb7d4; later commits change the clock-tree hook (not in CI's flow), documents,
+  run records and the pending list.
