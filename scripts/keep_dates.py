@@ -7,10 +7,14 @@ changed. This script keeps a record in the build folder of each tracked file's S
 changed keeps its own time and its record is renewed. A stage is then redone when its inputs' content changes,
 not their dates.
 
+Several makes may start at once on one build folder (the project's CI runs two side by side); a lock file in the
+folder orders them, so that none reads a record that another is writing.
+
 usage: python3 scripts/keep_dates.py BUILD_DIR [--root DIR]
 """
 
 import argparse
+import fcntl
 import hashlib
 import json
 import os
@@ -42,6 +46,14 @@ def keep_dates(root, build_dir):
     files = tracked_files(root)
     if files is None:
         raise RuntimeError(f"{root} is no git checkout, so its tracked files are unknown")
+    os.makedirs(build_dir, exist_ok=True)
+    with open(os.path.join(build_dir, RECORD + ".lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return update(root, build_dir, files)
+
+
+def update(root, build_dir, files):
+    """Restores and renews dates under the lock."""
     record_path = os.path.join(build_dir, RECORD)
     record = {}
     if os.path.isfile(record_path):
@@ -64,8 +76,7 @@ def keep_dates(root, build_dir):
         else:
             new_record[name] = {"sha256": sha, "mtime_ns": os.stat(path).st_mtime_ns}
             renewed += 1
-    os.makedirs(build_dir, exist_ok=True)
-    temporary = record_path + ".tmp"
+    temporary = f"{record_path}.{os.getpid()}.tmp"
     with open(temporary, "w") as handle:
         json.dump(new_record, handle, indent=0, sort_keys=True)
     os.replace(temporary, record_path)

@@ -1,6 +1,6 @@
 #!/bin/bash
 # scripts/keep_dates.py: an unchanged file gets its recorded date back, a changed one keeps its own, and a folder
-# that is no git checkout is refused (exit 2)
+# that is no git checkout is refused (exit 2), and runs that start together on one build folder all succeed
 set -u
 script=$(cd "$(dirname "$0")/.." && pwd)/scripts/keep_dates.py
 work=$(mktemp -d)
@@ -27,4 +27,14 @@ python3 "$script" "$work/build" --root "$work/repo" || fail "third run"
 mkdir -p "$work/plain"
 python3 "$script" "$work/build" --root "$work/plain" 2>/dev/null
 [ $? -eq 2 ] || fail "a folder that is no git checkout was not refused"
+# eight runs at once, five times over: each must succeed (the project's CI starts two makes together)
+for i in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do echo "$i" > "file$i.txt"; done
+git add . || exit 1
+for round in 1 2 3 4 5; do
+    pids=""
+    for run in 1 2 3 4 5 6 7 8; do
+        python3 "$script" "$work/build" --root "$work/repo" > /dev/null 2> "$work/err$run" & pids="$pids $!"
+    done
+    for pid in $pids; do wait "$pid" || fail "a run among eight at once failed: $(cat "$work"/err*)"; done
+done
 echo "keep_dates_test: pass"
