@@ -118,10 +118,14 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_STAGE ?= 1
 export ECO_ROUTE_END_ITERATION = 24
 export ECO_SETUP_MARGIN = 0.05
-# transitions and loads within 10% of their limits: the flow's extraction read setup within 0.1 ns of sign-off's
-# (runs/, record rc-1), while the 20% of the earlier stages would send nets between 0.8 and 1 ns back to the router
+# transitions within 10% of their limit: the flow's extraction read setup within 0.1 ns of sign-off's (runs/, record
+# rc-1), while the 20% of the earlier stages would send nets between 0.8 and 1 ns back to the router
 export ECO_SLEW_MARGIN = 10
-export ECO_CAP_MARGIN = 10
+# the specification's transition limit (the constraints' set_max_transition), the sizing rounds, and the buffer at a
+# macro output over its load limit
+export ECO_SLEW_LIMIT = 1.0
+export ECO_SIZE_ROUNDS = 4
+export ECO_MACRO_BUFFER = sky130_fd_sc_hd__buf_4
 export ECO_HOLD_MARGIN = 0.05
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl
 

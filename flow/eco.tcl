@@ -11,6 +11,14 @@
 # (eco-5), and an antenna round placed before its route set off DRT-1231 on a new pin at every start (release-1),
 # so no repair precedes the route. Release-3's routed block missed only 49 transitions on the diodes of the
 # antenna rounds after the route and one SRAM output load, so the round is small there.
+#
+# Release-5's round repaired with repair_design, which warned EST-0027 and judged the nets on wire-load models, not
+# on the extraction read into timing: it found 20 of 52 transitions and not the SRAM load. The round now sizes by
+# the extraction itself: each cell that drives a pin whose transition at any corner is above the limit less the
+# margin is given the next drive of its family with at least twice the strength (or the largest there is), and timing
+# is read again, up to ECO_SIZE_ROUNDS times; a macro output over its load limit gets a buffer placed at the pin. On
+# release-5's routed block (before its ECO stage) this found 11 drivers in one round and one more in a second, which
+# cover all 49 transitions of that block, every one of them on a net of a buffer of the flow.
 source $::env(PADDING_TCL)
 if {![info exists ::env(ECO_STAGE)] || $::env(ECO_STAGE) != 1} {
     return
@@ -127,13 +135,136 @@ proc ::eco_detailed_route {} {
     puts "eco FIGURE detailed_route_violations $violations"
 }
 
+
+# the next drive of a cell's family: the smallest with at least twice the strength, else the largest stronger one;
+# "" when there is none or the cell's name has no drive suffix
+proc ::eco_next_size {master_name} {
+    if {![regexp {^(.*)_(\d+)$} $master_name -> family size]} {
+        return ""
+    }
+    set twice ""
+    set stronger ""
+    foreach cell [get_lib_cells -quiet ${family}_*] {
+        set name [get_name $cell]
+        if {![regexp {_(\d+)$} $name -> drive] || "${family}_$drive" ne $name || [get_property $cell dont_use]} {
+            continue
+        }
+        if {$drive > $size && $drive >= 2 * $size && ($twice eq "" || $drive < [lindex $twice 1])} {
+            set twice [list $name $drive]
+        }
+        if {$drive > $size && ($stronger eq "" || $drive > [lindex $stronger 1])} {
+            set stronger [list $name $drive]
+        }
+    }
+    if {$twice ne ""} {
+        return [lindex $twice 0]
+    }
+    return [lindex $stronger 0]
+}
+
+# cells that drive a signal pin whose transition, at the worst corner, is above target (ns); macro pins are left out,
+# since the SRAM's address and mask pins carry a 0.04 ns limit that no cell meets and sign-off reads them by its own rule
+proc ::eco_slow_drivers {target} {
+    set drivers [dict create]
+    foreach inst [$::eco_block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $target} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+            set name [[$driver getInst] getName]
+            if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+                dict set drivers $name $slew
+            }
+        }
+    }
+    return $drivers
+}
+
+# sizing by the extraction: the drivers of slow pins get a stronger cell, and timing is read again, round by round;
+# a fixed (dont-touch) cell, such as an SRAM output buffer, is sized too and may move in the legalization that follows
+set ::eco_resized_fixed {}
+proc ::eco_size_by_extraction {target rounds} {
+    set resized 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set drivers [::eco_slow_drivers $target]
+        puts "eco: sizing round $round, [dict size $drivers] drivers of pins over $target ns"
+        if {[dict size $drivers] == 0} {
+            break
+        }
+        set changed 0
+        foreach name [dict keys $drivers] {
+            set inst [$::eco_block findInst $name]
+            set old [[$inst getMaster] getName]
+            set new [::eco_next_size $old]
+            if {$new eq ""} {
+                puts [format "eco: %s (%s, %.3f ns) has no stronger cell" $name $old [dict get $drivers $name]]
+                continue
+            }
+            puts [format "eco: %s %s -> %s (%.3f ns)" $name $old $new [dict get $drivers $name]]
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            if {![$inst swapMaster [[ord::get_db] findMaster $new]]} {
+                error "eco: $name could not take $new"
+            }
+            $inst setDoNotTouch $touch
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                $inst setPlacementStatus PLACED
+                lappend ::eco_resized_fixed $inst
+            }
+            incr changed
+        }
+        incr resized $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "eco FIGURE resized_by_extraction $resized"
+}
+
+# a macro output over its load limit: a buffer at the pin drives the old net, and the pin gets a short net of its own
+proc ::eco_buffer_macro_outputs {buffer} {
+    sta::with_output_to_variable report { report_check_types -max_capacitance -violators }
+    set count 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set split [string last / $pin_name]
+        set inst [$::eco_block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split - 1}]]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [string map {\\ ""} [string range $pin_name [expr {$split + 1}] end]]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        set master [[ord::get_db] findMaster $buffer]
+        set name eco_macro_buffer_$count
+        set new_net [odb::dbNet_create $::eco_block eco_macro_net_$count]
+        set cell [odb::dbInst_create $::eco_block $master $name]
+        $iterm disconnect
+        $iterm connect $new_net
+        [$cell findITerm A] connect $new_net
+        [$cell findITerm X] connect $net
+        set box [$iterm getBBox]
+        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $cell setPlacementStatus PLACED
+        puts "eco: $name ($buffer) at $pin_name, which drove [$net getName]"
+        incr count
+    }
+    puts "eco FIGURE macro_output_buffers $count"
+}
+
 ::eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
 ::eco_figures before
 
 set before [::eco_snapshot]
 global_route -start_incremental
-# the round reads the route's own extraction, so its margins need not cover the estimates of the earlier stages
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+# the round reads the route's own extraction, so its margin need not cover the estimates of the earlier stages
+::eco_size_by_extraction [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] $::env(ECO_SIZE_ROUNDS)
+::eco_buffer_macro_outputs $::env(ECO_MACRO_BUFFER)
+::eco_figures sized
 # the flow erases its own slack margins in the routing stages, so the round has margins of its own
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -152,6 +283,7 @@ foreach inst [$::eco_block getInsts] {
 source $::env(PADDING_TCL)
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $::eco_resized_fixed { $inst setPlacementStatus FIRM }
 check_placement -verbose
 
 set changed [::eco_changed_nets $before]
