@@ -265,6 +265,8 @@ global_route -start_incremental
 ::eco_size_by_extraction [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] $::env(ECO_SIZE_ROUNDS)
 ::eco_buffer_macro_outputs $::env(ECO_MACRO_BUFFER)
 ::eco_figures sized
+# the pins that the sizing left over their limits, for the log
+report_check_types -max_slew -max_capacitance -violators
 # the flow erases its own slack margins in the routing stages, so the round has margins of its own
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
