@@ -162,10 +162,26 @@ proc ::eco_next_size {master_name} {
     return [lindex $stronger 0]
 }
 
-# cells that drive a signal pin whose transition, at the worst corner, is above target (ns); macro pins are left out,
-# since the SRAM's address and mask pins carry a 0.04 ns limit that no cell meets and sign-off reads them by its own rule
+# cells that drive a signal pin of a cell whose transition, at the worst corner, is above target (ns), or a macro
+# input over its own limit (the run-time SRAM view holds the address, data and mask inputs to 0.25 ns, as sign-off
+# does); release-6's routed block had five such SRAM inputs, which the first form of this stage left out
 proc ::eco_slow_drivers {target} {
     set drivers [dict create]
+    sta::with_output_to_variable report { report_check_types -max_slew -violators }
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
+        set split [string last / $pin_name]
+        set inst [$::eco_block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split - 1}]]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [string map {\\ ""} [string range $pin_name [expr {$split + 1}] end]]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        set name [[$driver getInst] getName]
+        if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+            dict set drivers $name $slew
+        }
+    }
     foreach inst [$::eco_block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
