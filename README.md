@@ -13,12 +13,12 @@ own floorplan, power-grid, scan, clock-tree and repair hooks.
 *Routed block of run release-3 (`make signoff` from empty, commit 891202a), drawn by `make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4 and met5 straps. The keep-out is the empty lower left corner.*
 
 The design is **not signed off**. Run release-5 (`make signoff` at commit 93cb7d4, continued from release-4's global
-route; runs/, record release-5) is the first whole sign-off without the clock-net naming fault: routing, antennas,
-drc, lvs, setup and hold in both modes at every corner, power, IR drop, structure, equivalence, crossings and the
-gate-level simulation pass. Sign-off leaves electrical open (36 transitions on antenna diodes at ss, one SRAM output
-load), and the project's own checks miss core-clock skew (2.222 ns at ss against 0.6) and clock layers (1,514
-shapes). A delay-balanced clock tree is in the flow since commit b444365 (0.328 ns at ss at the tree stage), but no
-routed run has used it yet.
+route; runs/, record release-5) is the last whole sign-off: routing, antennas, drc, lvs, setup and hold in both
+modes at every corner, power, IR drop, structure, equivalence, crossings and the gate-level simulation pass.
+Sign-off leaves electrical open (36 transitions on antenna diodes at ss, one SRAM output load), and the project's
+own checks miss core-clock skew (2.222 ns at ss against 0.6) and clock layers (1,514 shapes). Release-6, the first
+routed run of the delay-balanced clock tree, reached the ECO stage with 83 route violations in one dense patch of
+logic and one antenna net when the session ended (runs/, record release-6); it has no sign-off figures.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ typical-only view and are estimates.
 | setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.446 ns; release-2: -1.180 ns, 39 endpoints | release-5 (sign-off) |
 | hold at ss and ff | slack at least 0 | +0.308 ns at ss, +0.084 ns at ff | release-5 (sign-off) |
 | `shift` mode | slack at least 0 | +13.436 ns setup at ss, hold as `func`; scan shift 0 misses over eight chains | release-5 (sign-off, `make scan-shift`) |
-| core-clock skew | at most 0.6 ns | 2.222 ns at ss, 1.420 at tt, 1.067 at ff (missed); the new tree: 0.328 ns at ss, 0.276 at tt at the tree stage, not yet routed | `scripts/clock_skew.tcl` on release-5; cts-d11 |
+| core-clock skew | at most 0.6 ns | 2.222 ns at ss, 1.420 at tt, 1.067 at ff (missed); the new tree: 0.328 ns at ss, 0.276 at tt at the tree stage; its routed run (release-6) was not extracted | `scripts/clock_skew.tcl` on release-5; cts-d11 |
 | clock transition | at most 150 ps at tt | 142 ps worst (sign-off); release-2: 131 pins over | release-5 (sign-off) |
 | static IR drop | at most 3% a rail | 0.108%, 1.95 mV, worst rail (estimate) | release-5 (sign-off) |
 | clock nets above the leaves on met3 and met4 | 0 violations | 1,514 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-5 |
@@ -112,22 +112,29 @@ Closed (the history up to release-2 is in runs/history.rst):
 - Hand-off views (`make views`, `make check-views`): abstract LEF with the bands and keep-out open, one SDC per mode
   read in plain STA, Liberty for `func` and `shift` at ss, tt and ff checked against the block's own port timing,
   SPEF for the kit's min, nom and max rules, netlist; integration notes in doc/integration.rst.
-- CI (`make ci`) passed on clean clones of 77d0f4d, 804dccc and c45471b (flow through placement, about 22 minutes
-  each); later commits change only the ECO stage's margins, documents, run records and the pending list.
+- CI (`make ci`) passed on a clean clone of 55a7783 with an empty HOME (flow through placement, 57 minutes run
+  at low priority beside a routing run); later commits change the ECO stage (not in CI's flow), run records,
+  documents and the pending list. The project's CI failed on 6a1ed3b after 227 s with the flow's make at exit 2;
+  the likely cause, reproduced here (8 of 20 paired runs failed), is that the two makes that `make ci` starts side
+  by side both rewrote scripts/keep_dates.py's record through one temporary file. Since a80f811 a lock orders
+  them, and the keep_dates test starts eight runs at once (it failed on the old script).
 
 Open, each in signoff/pending with its figure:
 
 - Electrical: 36 transitions at ss on antenna diodes and one SRAM output (`u_membrane.u_ram_0.u_sram/dout1[11]`,
-  113 fF). The ECO stage (flow/eco.tcl) ran for the first time in release-5: it rerouted 49 nets cleanly and took
-  the transitions from 49 to 36, but its repair judged nets on wire-load models, not on the route's extraction.
-- Core-clock skew: 2.222 ns at ss on release-5 (old tree). The delay-balanced tree (commit b444365, record
-  clock-plan) reads 0.328 ns at the tree stage and 0.338 ns after global routing, with insertion 4.87 ns at ss
-  against its 3.5 ns target; it needs a routed run.
-- Clock layers: 1,514 shapes on 274 nets; met2 segments up to 477 um show that the global route's clock layer range
-  did not bind these nets.
+  113 fF) on release-5. Since commit 55a7783 the ECO stage sizes drivers by the route's own extraction and buffers
+  a macro output over its load limit (record eco-6, on release-5n's routed block); no sign-off has read a block
+  made with it yet.
+- Core-clock skew: 2.222 ns at ss on release-5 (old tree). The delay-balanced tree (record clock-plan) reads
+  0.328 ns at ss at the tree stage and 0.338 ns after global routing, with insertion 4.87 ns at ss against its
+  3.5 ns target; its routed run, release-6, did not reach extraction.
+- Route of release-6: 83 shorts and spacing faults on met1 and met2 in a patch of about 60 x 60 um at x 1,580 to 1,640 um,
+  y 460 to 520 um (365 small cells in 70 x 50 um), grown by the diodes of each antenna round from 3 after the
+  detailed route; one net left over the antenna ratio. To be taken out at placement.
+- Clock layers: 1,514 shapes on 274 nets (release-5). By the global router's source, its clock layer range binds
+  only clock nets without a clocked pin; 255 of the 274 nets have none, so that rule does not explain them; the
+  cause is open.
 - `signoff run --record` on a clean run (runs/signoff.csv still holds release-2's figures), logic guided out of the
   centre channel, and release 1.0.
-- A whole run needs about 6 hours on 13 threads of this machine (route stage 3 h 25 min). Make now keeps a build
-  folder across checkouts (scripts/keep_dates.py), so a run can go on from its last finished stage.
-- CI passed on a clean clone of 93cb7d4; later commits change the clock-tree hook (not in CI's flow), documents,
-  run records and the pending list.
+- A whole run needs about 6 hours on 13 threads of this machine (release-6's route stage took 4 h 40 min). Make
+  keeps a build folder across checkouts (scripts/keep_dates.py), so a run can go on from its last finished stage.
