@@ -27,8 +27,12 @@ ECO stage (6e3251a)        stopped       before: setup +0.350 ns, hold +0.054 ns
                                          0.953 ns (no stronger cell); after sizing 5 pins over, all SRAM inputs
                                          (``u_ts.u_bank_3.u_sram/web0`` 1.18 ns against 1.0, four address pins
                                          0.26 to 0.34 ns against 0.25); 38 nets to reroute
-ECO stage (d436e7b)        running       when the session ended; on the same database, in a session of its own: 22
-                                         resizings in three rounds, no pin over its limit on the read extraction
+ECO stage (d436e7b)        --            before as above; 22 resizings in three rounds (place16528, a buf_16 at
+                                         0.953 ns, has no stronger cell), after sizing 0 pins over their limits
+                                         and no hold violation in the flow's mode, setup +0.349 ns; 48 nets
+                                         rerouted, and the route, 24 passes at most, also cleared the 83
+                                         violations left by the antenna rounds: 0 at its sixth pass; then its
+                                         antenna round (2 nets at its start) was running
 =========================  ============  ==========================================================================
 
 75 of the 76 violations left by round 2 (``5_route_antenna_drc.rpt``) lie in one patch of about 60 x 60 um at x
@@ -38,8 +42,9 @@ the clock tree. That is a pin-density spot of the placement, which each antenna 
 69, 76 and 83 violations). The global route reported no overflow (record clock-plan, grt-d11), so the spot was not
 seen before the detailed route; release-5 (the old tree, 440 hold buffers in place of 196) routed to 0 at pass 15.
 Whether the spot comes from the placement or from the repairs after the new tree was not looked into. The ECO
-stage's route (24 passes) works on every violation of the block, and may or may not clear it; the cause is to be
-taken out at placement (a density limit or padding over that logic), which needs the flow from placement again.
+stage's route works on every violation of the block and cleared them (581, 85, 68, 40, 40, 0 over its six passes);
+the cause is still to be taken out at placement (a density limit or padding over that logic), since three antenna
+rounds of about an hour each were spent on it.
 
 Sources: the run's log (``rel6`` make log, lines ``Took 6387 seconds: detailed_route`` and ``Took 10436 seconds:
 source flow/antenna_round.tcl``, ``antenna_round FIGURE`` lines), the route's DRC report

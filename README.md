@@ -17,8 +17,9 @@ route; runs/, record release-5) is the last whole sign-off: routing, antennas, d
 modes at every corner, power, IR drop, structure, equivalence, crossings and the gate-level simulation pass.
 Sign-off leaves electrical open (36 transitions on antenna diodes at ss, one SRAM output load), and the project's
 own checks miss core-clock skew (2.222 ns at ss against 0.6) and clock layers (1,514 shapes). Release-6, the first
-routed run of the delay-balanced clock tree, reached the ECO stage with 83 route violations in one dense patch of
-logic and one antenna net when the session ended (runs/, record release-6); it has no sign-off figures.
+routed run of the delay-balanced clock tree, left 83 route violations in one dense patch of logic after its antenna
+rounds; its ECO stage (commit d436e7b) resized 22 drivers by the route's extraction and its route cleared all 83,
+and the session ended in that stage's antenna round (runs/, record release-6); it has no sign-off figures.
 
 ## Targets and results
 
@@ -128,9 +129,10 @@ Open, each in signoff/pending with its figure:
 - Core-clock skew: 2.222 ns at ss on release-5 (old tree). The delay-balanced tree (record clock-plan) reads
   0.328 ns at ss at the tree stage and 0.338 ns after global routing, with insertion 4.87 ns at ss against its
   3.5 ns target; its routed run, release-6, did not reach extraction.
-- Route of release-6: 83 shorts and spacing faults on met1 and met2 in a patch of about 60 x 60 um at x 1,580 to 1,640 um,
-  y 460 to 520 um (365 small cells in 70 x 50 um), grown by the diodes of each antenna round from 3 after the
-  detailed route; one net left over the antenna ratio. To be taken out at placement.
+- Route of release-6: 83 shorts and spacing faults on met1 and met2 in a patch of about 60 x 60 um at x 1,580 to
+  1,640 um, y 460 to 520 um (365 small cells in 70 x 50 um), grown by the diodes of each antenna round from 3 after
+  the detailed route; the ECO stage's route cleared them, but the three rounds spent about an hour each on them, so
+  the spot is to be taken out at placement.
 - Clock layers: 1,514 shapes on 274 nets (release-5). By the global router's source, its clock layer range binds
   only clock nets without a clocked pin; 255 of the 274 nets have none, so that rule does not explain them; the
   cause is open.
