@@ -75,10 +75,16 @@ main, from 15:00 UTC. Its log (``eco FIGURE`` lines)::
     eco FIGURE rerouted_nets 41
     eco FIGURE detailed_route_violations 0
     antenna_round FIGURE antenna_nets_before 1
+    antenna_round FIGURE antenna_nets_after 0
+    eco FIGURE after_setup_slack_ns 0.046
+    eco FIGURE after_hold_slack_ns 0.051
+    eco FIGURE after_max_slew_violations 4
+    eco FIGURE after_max_cap_violations 0
 
 In a session of its own on the same routed block and its extraction (before any reroute), the twelve resizings
 left no pin of a cell over 0.9 ns; among them is the SRAM output buffer
 ``u_membrane_u_ram_1_u_sram_dout1_1__buffer``, whose net carried 26 diodes and 0.223 pF of wire. The four pins that
 the stage's own count still held after the sizing were not named by this form of the stage; on release-6 the five
-left were all SRAM inputs, which commit d436e7b adds to the sizing. The hold figure is the flow's mode, where
-``scan_en`` is free. Sign-off was not run on this database.
+left were all SRAM inputs, which commit d436e7b adds to the sizing. The setup and hold figures are the flow's
+mode, where ``scan_en`` is free and the stage's hold buffers sit on its fanout (the "after" setup of +0.046 ns, as in
+release-5, where sign-off's modes read +0.446 ns). Sign-off was not run on this database.
