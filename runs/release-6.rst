@@ -31,8 +31,9 @@ ECO stage (d436e7b)        --            before as above; 22 resizings in three 
                                          0.953 ns, has no stronger cell), after sizing 0 pins over their limits
                                          and no hold violation in the flow's mode, setup +0.349 ns; 48 nets
                                          rerouted, and the route, 24 passes at most, also cleared the 83
-                                         violations left by the antenna rounds: 0 at its sixth pass; then its
-                                         antenna round (2 nets at its start) was running
+                                         violations left by the antenna rounds: 0 at its sixth pass; its
+                                         antenna rounds took 2 nets to 1 in the first, and the second was
+                                         running when the session ended (16:30)
 =========================  ============  ==========================================================================
 
 75 of the 76 violations left by round 2 (``5_route_antenna_drc.rpt``) lie in one patch of about 60 x 60 um at x
