@@ -126,6 +126,11 @@ export ECO_SLEW_MARGIN = 10
 export ECO_SLEW_LIMIT = 1.0
 export ECO_SIZE_ROUNDS = 4
 export ECO_MACRO_BUFFER = sky130_fd_sc_hd__buf_4
+# an SRAM clock pin more than this (ns) ahead of the earliest register clock pin gets a delay cell ahead of its leaf
+# driver; on release-6 bank 1's read clock led by 0.27 ns at ss, and the cell moved it from 4.077 to 4.593 ns (a
+# probe with the cell unrouted), between the registers' 4.349 and 4.809 ns
+export ECO_CLOCK_LEAD = 0.1
+export ECO_CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s15_1
 export ECO_HOLD_MARGIN = 0.05
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl
 

@@ -272,6 +272,75 @@ proc ::eco_buffer_macro_outputs {buffer} {
     puts "eco FIGURE macro_output_buffers $count"
 }
 
+# an SRAM clock pin sits alone on a leaf net, so a delay cell ahead of its leaf driver moves that pin only. On
+# release-6 the registers' clk arrivals at ss spread over 0.46 ns, but two SRAM read clocks came 0.27 and 0.18 ns
+# before the earliest register, which set the core-clock skew at 0.794 ns against 0.6 (runs/, record release-6)
+proc ::eco_delay_early_macro_clocks {clock_name lead cell_name} {
+    set macro_pins {}
+    set macro_names [dict create]
+    foreach inst [$::eco_block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || ![get_property $pin is_clock]} continue
+            lappend macro_pins [list $iterm $pin]
+            dict set macro_names [get_full_name $pin] 1
+        }
+    }
+    # the timer counts the SRAMs among the registers
+    set registers {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        if {![dict exists $macro_names [get_full_name $pin]]} {
+            lappend registers [get_property $pin arrival_max_rise]
+        }
+    }
+    set earliest [tcl::mathfunc::min {*}$registers]
+    set sinks [concat [lmap entry $macro_pins {get_property [lindex $entry 1] arrival_max_rise}] $registers]
+    puts [format "eco: earliest register clock pin at %.3f ns, %d SRAM clock pins" $earliest [llength $macro_pins]]
+    puts [format "eco FIGURE clock_spread_before_ns %.3f" \
+        [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}]]
+
+    set master [[ord::get_db] findMaster $cell_name]
+    set count 0
+    foreach entry $macro_pins {
+        lassign $entry iterm pin
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival >= $earliest - $lead} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+            puts "eco: [get_full_name $pin] is not alone on its leaf net, left as it is"
+            continue
+        }
+        set leaf [$driver getInst]
+        set input ""
+        foreach term [$leaf getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                set input $term
+                break
+            }
+        }
+        set upstream [$input getNet]
+        set delay_net [odb::dbNet_create $::eco_block eco_clock_delay_net_$count]
+        $delay_net setSigType CLOCK
+        set delay [odb::dbInst_create $::eco_block $master eco_clock_delay_$count]
+        $input disconnect
+        $input connect $delay_net
+        [$delay findITerm A] connect $upstream
+        [$delay findITerm X] connect $delay_net
+        $delay setLocation {*}[$leaf getLocation]
+        $delay setPlacementStatus PLACED
+        puts [format "eco: eco_clock_delay_%d (%s) ahead of %s for %s at %.3f ns (earliest register %.3f ns)" \
+            $count $cell_name [$leaf getName] [get_full_name $pin] $arrival $earliest]
+        incr count
+    }
+    puts "eco FIGURE clock_delay_cells $count"
+    set sinks [lmap pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {get_property $pin arrival_max_rise}]
+    puts [format "eco FIGURE clock_spread_after_ns %.3f" \
+        [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}]]
+}
+
 ::eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
 ::eco_figures before
 
@@ -280,6 +349,7 @@ global_route -start_incremental
 # the round reads the route's own extraction, so its margin need not cover the estimates of the earlier stages
 ::eco_size_by_extraction [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] $::env(ECO_SIZE_ROUNDS)
 ::eco_buffer_macro_outputs $::env(ECO_MACRO_BUFFER)
+::eco_delay_early_macro_clocks clk $::env(ECO_CLOCK_LEAD) $::env(ECO_CLOCK_DELAY_CELL)
 ::eco_figures sized
 # the pins that the sizing left over their limits, for the log
 report_check_types -max_slew -max_capacitance -violators
