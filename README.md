@@ -8,46 +8,43 @@ records on a 64-bit AXI4-Stream. An APB slave on its own 25 MHz clock sets kerne
 It is one flat sky130hd block at 75 MHz with eight 512 x 32 SRAMs, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, clock-tree and repair hooks.
 
-![Routed block of run release-3: eight SRAMs in two columns, the FIFO in row 3 west, logic in the centre channel and the channel over the FIFO, met4 and met5 straps](runs/routed_release-3.png)
+![Routed block of run release-6: eight SRAMs in two columns, the FIFO in row 3 west, logic in the centre channel and the channel over the FIFO, met4 and met5 straps](runs/routed_release-6.png)
 
-*Routed block of run release-3 (`make signoff` from empty, commit 891202a), drawn by `make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4 and met5 straps. The keep-out is the empty lower left corner.*
+*Routed block of run release-6 (record release-6), drawn by `make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4 and met5 straps.*
 
-The design is **not signed off**. Run release-5 (`make signoff` at commit 93cb7d4, continued from release-4's global
-route; runs/, record release-5) is the last whole sign-off: routing, antennas, drc, lvs, setup and hold in both
-modes at every corner, power, IR drop, structure, equivalence, crossings and the gate-level simulation pass.
-Sign-off leaves electrical open (36 transitions on antenna diodes at ss, one SRAM output load), and the project's
-own checks miss core-clock skew (2.222 ns at ss against 0.6) and clock layers (1,514 shapes). Release-6, the first
-routed run of the delay-balanced clock tree, left 83 route violations in one dense patch of logic after its antenna
-rounds; its ECO stage (commit d436e7b) resized 22 drivers by the route's extraction and its route cleared all 83,
-and the session ended in that stage's antenna round (runs/, record release-6); it has no sign-off figures.
+Run release-6 (the delay-balanced clock tree, ECO stage of commit d436e7b, sign-off recorded at 88c4905; runs/,
+record release-6) ends with **SIGNOFF PASS**: every check of the `signoff` command passes, electrical included. It
+is not a release. The run continued from an earlier run's global route instead of starting from an empty build
+folder, and two of the project's own checks miss: core-clock skew (0.794 ns at ss against 0.6) and clock layers
+(1,755 shapes). The skew comes from two SRAM read clocks that arrive 0.27 and 0.18 ns before the earliest register,
+and since commit abce8f1 the ECO stage delays such a pin; no routed block has been built with that step yet.
 
 ## Targets and results
 
-Figures name the run that made them; release-5 is `make signoff` at commit 93cb7d4, continued from the global route
-of release-4, a run from an empty build folder whose stages up to there have the same inputs (runs/, record
-release-5). Figures on paths through an SRAM, the power and the IR drop rest on the SRAM's
-typical-only view and are estimates.
+Figures are from release-6 unless the run column names another. Figures on paths through an SRAM, the power and
+the IR drop rest on the SRAM's typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | bench run `workload` on RTL, commit 70d1154; sign-off's bench check on release-5 |
-| latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | bench run `latency` on RTL, commit 70d1154 |
-| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.446 ns; release-2: -1.180 ns, 39 endpoints | release-5 (sign-off) |
-| hold at ss and ff | slack at least 0 | +0.308 ns at ss, +0.084 ns at ff | release-5 (sign-off) |
-| `shift` mode | slack at least 0 | +13.436 ns setup at ss, hold as `func`; scan shift 0 misses over eight chains | release-5 (sign-off, `make scan-shift`) |
-| core-clock skew | at most 0.6 ns | 2.222 ns at ss, 1.420 at tt, 1.067 at ff (missed); the new tree: 0.328 ns at ss, 0.276 at tt at the tree stage; its routed run (release-6) was not extracted | `scripts/clock_skew.tcl` on release-5; cts-d11 |
-| clock transition | at most 150 ps at tt | 142 ps worst (sign-off); release-2: 131 pins over | release-5 (sign-off) |
-| static IR drop | at most 3% a rail | 0.108%, 1.95 mV, worst rail (estimate) | release-5 (sign-off) |
-| clock nets above the leaves on met3 and met4 | 0 violations | 1,514 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-5 |
-| empty site beside every cell with six or more signal pins | 0 violations | 0 | `rules/cell_padding.py` on release-5 |
-| no met4 of the block in the two bands | 0 violations | 0 | `rules/band_wires.py` on release-5 |
-| antenna ratio | 0 nets over | 0 nets over (sign-off); 121 after the route, 0 after three rounds | release-5 (sign-off) |
-| transitions and loads | 0 pins over | 36 transitions at ss on antenna diodes (49 without the ECO stage), 0 at tt and ff; one SRAM `dout1` pin at 113 fF (missed) | release-5 (sign-off) |
-| DRC and LVS | 0 | drc and lvs pass | release-5 (sign-off) |
-| starting utilization | 45% | 46.2% of the core less the keep-out after routing | `scripts/check_floorplan.py` on release-3 |
-| die area (frozen at RTL freeze) | at most 6,440,446 um2 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | release-5 (sign-off) |
-| line and branch coverage | at least 90% | 99.3% lines, 97.5% branches | `signoff run --only coverage`, commit 0c7ff6b |
-| mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | `signoff run --only mutants`, commit 1ccad3c |
+| sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | sign-off's bench check on release-6; bench run `workload` on RTL, commit 70d1154 |
+| latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | sign-off's bench check on release-6 |
+| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.335 ns | release-6 (sign-off) |
+| hold at ss and ff | slack at least 0 | +0.367 ns at ss, +0.073 ns at ff | release-6 (sign-off) |
+| `shift` mode | slack at least 0 | +12.606 ns setup at ss, hold as `func`; scan shift 0 misses over eight chains | release-6 (sign-off, `make scan-shift`) |
+| core-clock skew | at most 0.6 ns | 0.794 ns at ss, 0.541 at tt, 0.424 at ff (missed at ss); registers alone 0.460 ns at ss | `scripts/clock_skew.tcl` on release-6 |
+| port-register skew | at most 0.5 ns | 0.255 ns at ss for `clk` | release-6 (sign-off) |
+| clock transition | at most 150 ps at tt | 114 ps worst | release-6 (sign-off) |
+| static IR drop | at most 3% a rail | 0.108%, 1.95 mV, worst rail (estimate) | release-6 (sign-off) |
+| clock nets above the leaves on met3 and met4 | 0 violations | 1,755 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-6 |
+| empty site beside every cell with six or more signal pins | 0 violations | 0 | `rules/cell_padding.py` on release-6 |
+| no met4 of the block in the two bands | 0 violations | 0 | `rules/band_wires.py` on release-6 |
+| antenna ratio | 0 nets over | 0 nets over | release-6 (sign-off) |
+| transitions and loads | 0 pins over | 0 at every corner | release-6 (sign-off) |
+| DRC and LVS | 0 | drc and lvs pass | release-6 (sign-off) |
+| starting utilization | 45% | 45.1% of the core after routing (sign-off's `utilisation_pct`) | release-6 (sign-off) |
+| die area (frozen at RTL freeze) | at most 6,440,446 um2 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | release-6 (sign-off) |
+| line and branch coverage | at least 90% | 99.6% lines, 98.3% branches | release-6 (sign-off) |
+| mutants caught | 85% of all, 70% of control | 93.3% of all, 100% of control | release-6 (sign-off) |
 
 ## Documents
 
@@ -113,30 +110,25 @@ Closed (the history up to release-2 is in runs/history.rst):
 - Hand-off views (`make views`, `make check-views`): abstract LEF with the bands and keep-out open, one SDC per mode
   read in plain STA, Liberty for `func` and `shift` at ss, tt and ff checked against the block's own port timing,
   SPEF for the kit's min, nom and max rules, netlist; integration notes in doc/integration.rst.
-- CI (`make ci`) passed on a clean clone of 55a7783 with an empty HOME (flow through placement, 57 minutes run
-  at low priority beside a routing run); later commits change the ECO stage (not in CI's flow), run records,
-  documents and the pending list. The project's CI failed on 6a1ed3b after 227 s with the flow's make at exit 2;
-  the likely cause, reproduced here (8 of 20 paired runs failed), is that the two makes that `make ci` starts side
-  by side both rewrote scripts/keep_dates.py's record through one temporary file. Since a80f811 a lock orders
-  them, and the keep_dates test starts eight runs at once (it failed on the old script).
+- Electrical: 0 transitions and 0 loads over their limits at every corner on release-6. The ECO stage sizes drivers
+  by the route's own extraction and buffers a macro output over its load limit (records eco-6, release-6).
+- Sign-off recorded: `signoff run --record` on release-6 wrote runs/signoff.csv (SIGNOFF PASS).
+- CI (`make ci`) passed on a clean clone of 55a7783 with an empty HOME, and the project's CI passed on 88c4905.
+  Later commits change the ECO stage (outside CI's flow), run records, documents, the pending list and
+  runs/signoff.csv.
 
-Open, each in signoff/pending with its figure:
+Open, each own check in signoff/pending with its figure:
 
-- Electrical: 36 transitions at ss on antenna diodes and one SRAM output (`u_membrane.u_ram_0.u_sram/dout1[11]`,
-  113 fF) on release-5. Since commit 55a7783 the ECO stage sizes drivers by the route's own extraction and buffers
-  a macro output over its load limit (record eco-6, on release-5n's routed block); no sign-off has read a block
-  made with it yet.
-- Core-clock skew: 2.222 ns at ss on release-5 (old tree). The delay-balanced tree (record clock-plan) reads
-  0.328 ns at ss at the tree stage and 0.338 ns after global routing, with insertion 4.87 ns at ss against its
-  3.5 ns target; its routed run, release-6, did not reach extraction.
-- Route of release-6: 83 shorts and spacing faults on met1 and met2 in a patch of about 60 x 60 um at x 1,580 to
-  1,640 um, y 460 to 520 um (365 small cells in 70 x 50 um), grown by the diodes of each antenna round from 3 after
-  the detailed route; the ECO stage's route cleared them, but the three rounds spent about an hour each on them, so
-  the spot is to be taken out at placement.
-- Clock layers: 1,514 shapes on 274 nets (release-5). By the global router's source, its clock layer range binds
-  only clock nets without a clocked pin; 255 of the 274 nets have none, so that rule does not explain them; the
-  cause is open.
-- `signoff run --record` on a clean run (runs/signoff.csv still holds release-2's figures), logic guided out of the
-  centre channel, and release 1.0.
-- A whole run needs about 6 hours on 13 threads of this machine (release-6's route stage took 4 h 40 min). Make
-  keeps a build folder across checkouts (scripts/keep_dates.py), so a run can go on from its last finished stage.
+- Core-clock skew: 0.794 ns at ss on release-6 (0.541 at tt, 0.424 at ff), against 0.6. The registers alone spread
+  over 0.460 ns; two SRAM read clocks lead them by 0.27 and 0.18 ns. The ECO stage of commit abce8f1 puts a clock
+  delay cell ahead of such a pin's leaf driver (0.527 ns at ss on release-6's block with the cells unrouted).
+- Clock layers: 1,755 shapes on 392 nets (release-6). By the global router's source, its clock layer range binds
+  only clock nets without a clocked pin, and 255 of release-5's 274 such nets have none, so that rule does not
+  explain them. The cause is open.
+- A wire-dense patch of the time-surface write logic in the centre channel (record release-6) costs release-6 three
+  antenna rounds of about an hour each in the route stage. A congestion screen at placement (screen-1) moved it and
+  made the global route fail, so it is not in the flow.
+- Release 1.0: `make signoff` from an empty build folder, then `signoff run --release`. A whole run needs about
+  8 hours on 13 threads of this machine (release-6: detailed route 1 h 46 min, antenna rounds 2 h 54 min, ECO stage
+  33 min, sign-off 50 min, own checks 40 min). Make keeps a build folder across checkouts
+  (scripts/keep_dates.py), so a run can go on from its last finished stage.
