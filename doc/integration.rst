@@ -4,8 +4,8 @@ Stanger-ET integration notes
 Stanger-ET is delivered as one flat hard block, ``stanger_et``, with its GDS, abstract LEF, Liberty timing models,
 netlist, SPEF and SDC, and with the rule scripts in ``rules/``. These notes list what the chip around it must provide
 and what it may assume. The ports and registers are in the Stanger-ET interface document. Figures below come from
-run release-6 (the delay-balanced clock tree; runs/, record release-6), which sign-off passed, unless a line names
-another run.
+run release-7 (the delay-balanced clock tree, with the ECO stage's delay cells on two SRAM read clocks; runs/, record
+release-6), which sign-off passed, unless a line names another run.
 
 Outline, bands and keep-out
 ---------------------------
@@ -45,7 +45,7 @@ Timing at the ports
 -------------------
 
 Port budgets count from the mean clock arrival at the block's port registers, so the chip's tree must deliver
-``clk`` and ``pclk`` to the pins early by that mean. Sign-off's port-register figures on release-6 (extracted, no
+``clk`` and ``pclk`` to the pins early by that mean. Sign-off's port-register figures on release-7 (extracted, no
 derate) are:
 
 ======  ==============================  ==============================
@@ -56,9 +56,8 @@ tt      2.450 ns (0.162 ns)             0.806 ns (0.070 ns)
 ff      1.632 ns (0.109 ns)             0.537 ns (0.041 ns)
 ======  ==============================  ==============================
 
-Over every register and SRAM clock pin the ``clk`` arrival spreads from 4.077 to 4.870 ns at ss
-(``scripts/clock_skew.tcl`` on release-6), 0.794 ns against the specification's 0.6 ns, and over the registers
-alone from 4.349 to 4.809 ns. The miss is listed as open in the README.
+Over every register and SRAM clock pin the ``clk`` arrival spreads from 4.344 to 4.870 ns at ss, 0.526 ns against
+the specification's 0.6 ns, and by 0.343 ns at tt and 0.272 ns at ff (``scripts/clock_skew.tcl`` on release-7).
 
 ================================  ===============  =============================================================
 ports                             budget           assumption
@@ -81,7 +80,7 @@ Power
 The grid has met1 rails, met4 straps (1.6 um at a 40 um pitch, none in the bands) and met5 straps (3.2 um at a
 100 um pitch), fed at the west and east ends of the met5 straps, which the chip must reach. The block's own static
 drop from those ends, with each SRAM taken at 5 mW, was 0.107% on ``VDD`` and 0.108% on ``VSS`` (1.95 mV) in
-sign-off on release-6, against the specification's 3%. The chip's drop up to the strap ends adds to it, so the chip keeps its
+sign-off on release-7, against the specification's 3%. The chip's drop up to the strap ends adds to it, so the chip keeps its
 own share below 3% less the block's. The SRAM power is the typical view's, so these figures are estimates.
 
 Clocks and resets

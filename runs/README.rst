@@ -86,6 +86,7 @@ cts-bal-2  44915d2    clock tree hook only    --        --          --          
 eco-6      55a7783    ECO stage on rel-5n     --        --          --          --         --        0       --
 release-6  d436e7b    make signoff, views     --        +0.335      0.00        +0.073 ff  0         0       547,156
 screen-1   88c4905    global route, failed    --        --          --          --         GRT-0116  --      --
+release-7  abce8f1    ECO stage, sign-off     --        +0.339      0.00        +0.073 ff  0         0       547,184
 =========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records
@@ -111,7 +112,9 @@ Records
 * ``release-3.rst``: release-3, ``make signoff`` with the floorplan by data flow, the fitted RC and the planned clock
   tree, and rel3n, sign-off on its database with the clock nets renamed.
 * ``release-5.rst``: release-5, the first whole sign-off without the naming fault, with the ECO stage.
-* ``release-6.rst``: release-6, the delay-balanced tree routed, with the ECO stage sized by the extraction, signed
+* ``release-6.rst``: release-7, release-6's route with the ECO stage of abce8f1, whose delay cells on two SRAM
+  read clocks close core-clock skew (SIGNOFF PASS, recorded; clock layers missed); release-6, the delay-balanced
+  tree routed, with the ECO stage sized by the extraction, signed
   off (SIGNOFF PASS, recorded) with core-clock skew and clock layers missed; the cause of its skew (two SRAM read
   clocks); the patch of route violations, a wire-dense spot of the time-surface write logic, and screen-1, a
   congestion screen at placement that failed; eco-6, the ECO stage sized by the extraction, on a copy of

@@ -1,5 +1,5 @@
-release-6: the delay-balanced clock tree, routed and signed off
-===============================================================
+release-6 and release-7: the delay-balanced clock tree, routed and signed off
+=============================================================================
 
 The build folder of grt-d11 (record clock-plan: the delay-balanced tree, global route done, commit fd3bd7d, whose
 files up to that stage equal those of main) was copied, and ``make signoff NUM_CORES=13`` went on from its global
@@ -134,6 +134,54 @@ Sources: the run's logs (``rel6`` make logs, lines ``Took 6387 seconds: detailed
 source flow/antenna_round.tcl``, ``antenna_round FIGURE`` and ``eco FIGURE`` lines), sign-off's ``report.json`` and
 ``timing/func/ss_100C_1v60/setup.rpt``, the own checks' logs, the route's DRC report, OpenDB counts of the
 instances, pins and guides in the window, and the probe sessions described above.
+
+release-7: the SRAM read clocks delayed by the ECO stage
+--------------------------------------------------------
+
+Release-6's build folder was copied after its sign-off, its ECO and finishing results were deleted, and in a clone
+of commit abce8f1 ``make views NUM_CORES=13`` redid the ECO stage on release-6's ``5_2_route.odb`` (20:08 to
+20:49 UTC), followed by ``signoff run --record -j 13`` (to 21:42) and ``make own-checks``. Everything up to the route
+is release-6's, so this run did not start from an empty folder either. The ECO stage's log::
+
+    eco FIGURE clock_spread_before_ns 0.793
+    eco: eco_clock_delay_0 (sky130_fd_sc_hd__clkdlybuf4s15_1) ahead of clk_l1_623 for u_ts.u_bank_1.u_sram/clk1
+         at 4.077 ns (earliest register 4.349 ns)
+    eco: eco_clock_delay_1 (sky130_fd_sc_hd__clkdlybuf4s15_1) ahead of clk_l1_746 for u_ts.u_bank_3.u_sram/clk1
+         at 4.167 ns (earliest register 4.349 ns)
+    eco FIGURE clock_spread_after_ns 0.526
+    eco FIGURE rerouted_nets 52
+    eco FIGURE detailed_route_violations 0
+    antenna_round FIGURE antenna_nets_after_round_1 0
+    eco FIGURE after_setup_slack_ns 0.339
+
+The stage took 1,395 s, against release-6's 1,947 s, since one antenna round sufficed. Sign-off's verdict::
+
+    SIGNOFF PASS stanger_et: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==============================  ==============================  ==============================
+figure                          release-6                       release-7
+==============================  ==============================  ==============================
+setup, ss, ``func``             +0.335 ns                       +0.339 ns
+setup, ss, ``shift``            +12.606 ns                      +12.606 ns
+hold, ss / tt / ff              +0.367 / +0.146 / +0.073 ns     +0.367 / +0.146 / +0.073 ns
+core-clock skew (own), ss       0.794 ns                        0.526 ns (4.344 to 4.870 ns)
+core-clock skew, tt / ff        0.541 / 0.424 ns                0.343 / 0.272 ns
+port skew, ``clk`` at ss        0.255 ns                        0.255 ns
+clock transition at tt          114 ps                          114 ps
+transitions and loads           0                               0
+power, IR drop (estimates)      120.4 mW, 0.108%                120.4 mW, 0.108%
+wire length                     3,582,331 um                    3,582,444 um
+clock layers (own)              1,755 shapes                    1,755 shapes on 394 nets
+==============================  ==============================  ==============================
+
+The earliest sink is now ``u_ts.u_bank_3.u_sram/clk0`` at 4.344 ns, 5 ps ahead of the earliest register, and the
+latest is still ``u_membrane.u_ram_2.u_sram/clk1`` at 4.870 ns. The project's own checks on release-7: core-clock
+skew passes at every corner (``scripts/clock_skew.tcl``: 0.526 ns at ss, 0.343 at tt, 0.272 at ff), scan shift 0
+misses over the eight chains and its cut-chain failure, four-state 0 unknown outputs and its lost-reset failure,
+cell padding 0, band wires 0, the floorplan check and the rule-script failures pass, view checks pass (abstract, SDC
+in plain STA, models within 0.01 ns, each with its bad input refused); clock layers miss with 1,755 shapes, two of
+them met2 pieces of the delay cells' new nets, which come out of each delay cell below met3 to its leaf (the other
+shapes shifted with the reroute).
 
 eco-6: the ECO stage sized by the extraction, on release-5n's routed block
 --------------------------------------------------------------------------

@@ -8,43 +8,43 @@ records on a 64-bit AXI4-Stream. An APB slave on its own 25 MHz clock sets kerne
 It is one flat sky130hd block at 75 MHz with eight 512 x 32 SRAMs, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, clock-tree and repair hooks.
 
-![Routed block of run release-6: eight SRAMs in two columns, the FIFO in row 3 west, logic in the centre channel and the channel over the FIFO, met4 and met5 straps](runs/routed_release-6.png)
+![Routed block of run release-7: eight SRAMs in two columns, the FIFO in row 3 west, logic in the centre channel and the channel over the FIFO, met4 and met5 straps](runs/routed_release-7.png)
 
-*Routed block of run release-6 (record release-6), drawn by `make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4 and met5 straps.*
+*Routed block of run release-7 (record release-6), drawn by `make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4 and met5 straps.*
 
-Run release-6 (the delay-balanced clock tree, ECO stage of commit d436e7b, sign-off recorded at 88c4905; runs/,
-record release-6) ends with **SIGNOFF PASS**: every check of the `signoff` command passes, electrical included. It
-is not a release. The run continued from an earlier run's global route instead of starting from an empty build
-folder, and two of the project's own checks miss: core-clock skew (0.794 ns at ss against 0.6) and clock layers
-(1,755 shapes). The skew comes from two SRAM read clocks that arrive 0.27 and 0.18 ns before the earliest register,
-and since commit abce8f1 the ECO stage delays such a pin; no routed block has been built with that step yet.
+Run release-7 (release-6's route with the ECO stage of commit abce8f1; runs/, record release-6) ends with
+**SIGNOFF PASS**: every check of the `signoff` command passes, and of the project's own checks only clock layers
+misses (1,755 shapes). Core-clock skew, open until release-6 (0.794 ns at ss), is 0.526 ns at ss once the ECO stage
+delays two SRAM read clocks that led the registers. It is not a release: the run went on from release-6's routed
+block, which continued from an earlier run's global route, so no run from an empty build folder stands behind it,
+and clock layers stays open.
 
 ## Targets and results
 
-Figures are from release-6 unless the run column names another. Figures on paths through an SRAM, the power and
+Figures are from release-7 unless the run column names another. Figures on paths through an SRAM, the power and
 the IR drop rest on the SRAM's typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | sign-off's bench check on release-6; bench run `workload` on RTL, commit 70d1154 |
-| latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | sign-off's bench check on release-6 |
-| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.335 ns | release-6 (sign-off) |
-| hold at ss and ff | slack at least 0 | +0.367 ns at ss, +0.073 ns at ff | release-6 (sign-off) |
-| `shift` mode | slack at least 0 | +12.606 ns setup at ss, hold as `func`; scan shift 0 misses over eight chains | release-6 (sign-off, `make scan-shift`) |
-| core-clock skew | at most 0.6 ns | 0.794 ns at ss, 0.541 at tt, 0.424 at ff (missed at ss); registers alone 0.460 ns at ss | `scripts/clock_skew.tcl` on release-6 |
-| port-register skew | at most 0.5 ns | 0.255 ns at ss for `clk` | release-6 (sign-off) |
-| clock transition | at most 150 ps at tt | 114 ps worst | release-6 (sign-off) |
-| static IR drop | at most 3% a rail | 0.108%, 1.95 mV, worst rail (estimate) | release-6 (sign-off) |
-| clock nets above the leaves on met3 and met4 | 0 violations | 1,755 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-6 |
-| empty site beside every cell with six or more signal pins | 0 violations | 0 | `rules/cell_padding.py` on release-6 |
-| no met4 of the block in the two bands | 0 violations | 0 | `rules/band_wires.py` on release-6 |
-| antenna ratio | 0 nets over | 0 nets over | release-6 (sign-off) |
-| transitions and loads | 0 pins over | 0 at every corner | release-6 (sign-off) |
-| DRC and LVS | 0 | drc and lvs pass | release-6 (sign-off) |
-| starting utilization | 45% | 45.1% of the core after routing (sign-off's `utilisation_pct`) | release-6 (sign-off) |
-| die area (frozen at RTL freeze) | at most 6,440,446 um2 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | release-6 (sign-off) |
-| line and branch coverage | at least 90% | 99.6% lines, 98.3% branches | release-6 (sign-off) |
-| mutants caught | 85% of all, 70% of control | 93.3% of all, 100% of control | release-6 (sign-off) |
+| sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | sign-off's bench check on release-7 |
+| latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | sign-off's bench check on release-7 |
+| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.339 ns | release-7 (sign-off) |
+| hold at ss and ff | slack at least 0 | +0.367 ns at ss, +0.073 ns at ff | release-7 (sign-off) |
+| `shift` mode | slack at least 0 | +12.606 ns setup at ss, hold as `func`; scan shift 0 misses over eight chains | release-7 (sign-off, `make scan-shift`) |
+| core-clock skew | at most 0.6 ns | 0.526 ns at ss, 0.343 at tt, 0.272 at ff; release-6: 0.794 ns at ss | `scripts/clock_skew.tcl` on release-7 |
+| port-register skew | at most 0.5 ns | 0.255 ns at ss for `clk` | release-7 (sign-off) |
+| clock transition | at most 150 ps at tt | 114 ps worst | release-7 (sign-off) |
+| static IR drop | at most 3% a rail | 0.108%, 1.95 mV, worst rail (estimate) | release-7 (sign-off) |
+| clock nets above the leaves on met3 and met4 | 0 violations | 1,755 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-7 |
+| empty site beside every cell with six or more signal pins | 0 violations | 0 | `rules/cell_padding.py` on release-7 |
+| no met4 of the block in the two bands | 0 violations | 0 | `rules/band_wires.py` on release-7 |
+| antenna ratio | 0 nets over | 0 nets over | release-7 (sign-off) |
+| transitions and loads | 0 pins over | 0 at every corner | release-7 (sign-off) |
+| DRC and LVS | 0 | drc and lvs pass | release-7 (sign-off) |
+| starting utilization | 45% | 45.1% of the core after routing (sign-off's `utilisation_pct`) | release-7 (sign-off) |
+| die area (frozen at RTL freeze) | at most 6,440,446 um2 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | release-7 (sign-off) |
+| line and branch coverage | at least 90% | 99.6% lines, 98.3% branches | release-7 (sign-off) |
+| mutants caught | 85% of all, 70% of control | 93.3% of all, 100% of control | release-7 (sign-off) |
 
 ## Documents
 
@@ -110,19 +110,20 @@ Closed (the history up to release-2 is in runs/history.rst):
 - Hand-off views (`make views`, `make check-views`): abstract LEF with the bands and keep-out open, one SDC per mode
   read in plain STA, Liberty for `func` and `shift` at ss, tt and ff checked against the block's own port timing,
   SPEF for the kit's min, nom and max rules, netlist; integration notes in doc/integration.rst.
-- Electrical: 0 transitions and 0 loads over their limits at every corner on release-6. The ECO stage sizes drivers
-  by the route's own extraction and buffers a macro output over its load limit (records eco-6, release-6).
-- Sign-off recorded: `signoff run --record` on release-6 wrote runs/signoff.csv (SIGNOFF PASS).
-- CI (`make ci`) passed on a clean clone of 55a7783 with an empty HOME, and the project's CI passed on 88c4905.
-  Later commits change the ECO stage (outside CI's flow), run records, documents, the pending list and
-  runs/signoff.csv.
+- Electrical: 0 transitions and 0 loads over their limits at every corner (release-6 and release-7). The ECO stage
+  sizes drivers by the route's own extraction and buffers a macro output over its load limit (records eco-6,
+  release-6).
+- Core-clock skew: 0.526 ns at ss, 0.343 at tt, 0.272 at ff on release-7. The delay-balanced tree keeps the
+  registers within 0.460 ns at ss, and the ECO stage puts a clock delay cell ahead of the leaf of an SRAM clock pin
+  more than 0.1 ns ahead of the registers (two on release-7).
+- Sign-off recorded: `signoff run --record` on release-7 wrote runs/signoff.csv (SIGNOFF PASS).
+- CI (`make ci`) passed on a clean clone of 4df13ad with an empty HOME (40 minutes at low priority beside a
+  sign-off run), and the project's CI passed on 88c4905. Later commits change run records, documents, the pending
+  list and runs/signoff.csv.
 
 Open, each own check in signoff/pending with its figure:
 
-- Core-clock skew: 0.794 ns at ss on release-6 (0.541 at tt, 0.424 at ff), against 0.6. The registers alone spread
-  over 0.460 ns; two SRAM read clocks lead them by 0.27 and 0.18 ns. The ECO stage of commit abce8f1 puts a clock
-  delay cell ahead of such a pin's leaf driver (0.527 ns at ss on release-6's block with the cells unrouted).
-- Clock layers: 1,755 shapes on 392 nets (release-6). By the global router's source, its clock layer range binds
+- Clock layers: 1,755 shapes on 394 nets (release-7). By the global router's source, its clock layer range binds
   only clock nets without a clocked pin, and 255 of release-5's 274 such nets have none, so that rule does not
   explain them. The cause is open.
 - A wire-dense patch of the time-surface write logic in the centre channel (record release-6) costs release-6 three
