@@ -183,6 +183,15 @@ in plain STA, models within 0.01 ns, each with its bad input refused); clock lay
 them met2 pieces of the delay cells' new nets, which come out of each delay cell below met3 to its leaf (the other
 shapes shifted with the reroute).
 
+``signoff run signoff/stanger_et.toml --release -j 13`` on the same database (22:00 to 22:55 UTC, with the pending
+list of commit 820b622) applied the release bars::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stanger_et: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is not release 1.0, which needs the whole flow from an empty build folder and the own checks clean.
+
+
 eco-6: the ECO stage sized by the extraction, on release-5n's routed block
 --------------------------------------------------------------------------
 
