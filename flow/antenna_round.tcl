@@ -4,7 +4,8 @@
 # misses on route-8, which the filler stage's placement check then refuses), so the new diodes are legalized with
 # every other cell locked before the detailed route of each round. On route-8's routed database one round placed
 # 450 diodes and took the nets over the antenna ratio from 181 to 28 (runs/, record ant-3), and release-2 kept 25
-# after its one round, so rounds go on until none is left or ANTENNA_ROUNDS have run
+# after its one round, so rounds go on until none is left or ANTENNA_ROUNDS have run (the ECO stage sets it from
+# ECO_ANTENNA_ROUNDS before it sources this file)
 source $::env(PADDING_TCL)
 set antenna_block [ord::get_db_block]
 set antenna_nets [check_antennas]

@@ -393,6 +393,7 @@ global_connect
 ::eco_detailed_route
 
 # antennas on the new wires: the flow's rounds, with their diodes legalized under the padding
+set ::env(ANTENNA_ROUNDS) $::env(ECO_ANTENNA_ROUNDS)
 source [file join [file dirname [info script]] antenna_round.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
