@@ -87,6 +87,7 @@ eco-6      55a7783    ECO stage on rel-5n     --        --          --          
 release-6  d436e7b    make signoff, views     --        +0.335      0.00        +0.073 ff  0         0       547,156
 screen-1   88c4905    global route, failed    --        --          --          --         GRT-0116  --      --
 release-7  abce8f1    ECO stage, sign-off     --        +0.339      0.00        +0.073 ff  0         0       547,184
+cl-2       a4b4552    clock nets rerouted     --        --          --          --         --        0       --
 =========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records
@@ -121,4 +122,6 @@ Records
   release-5n's routed block.
 * ``release-4.rst``: release-4, ``make signoff`` from empty with the tree's nets named apart, stopped by the
   session's end in its antenna rounds.
+* ``clock-layers.rst``: where the clock shapes below met3 come from (clock gates on nets above the leaves, pin
+  access), cl-1 and cl-2, two attempts at the rule that failed, and the next candidate.
 * ``history.rst``: what was closed and open up to release-2, moved out of the README.

@@ -123,9 +123,10 @@ Closed (the history up to release-2 is in runs/history.rst):
 
 Open, each own check in signoff/pending with its figure:
 
-- Clock layers: 1,755 shapes on 394 nets (release-7). By the global router's source, its clock layer range binds
-  only clock nets without a clocked pin, and 255 of release-5's 274 such nets have none, so that rule does not
-  explain them. The cause is open.
+- Clock layers: 1,755 shapes on 394 nets (release-7). 22 of the nets carry a clock gate's `CLK`, which the global
+  router takes as a register clock and so routes on every layer, and 1,058 shapes lie beside the nets' own pins.
+  Guides cut to the cells (cl-1) stopped the router, and guides lifted to met3 and met4 (cl-2) gave 1,900 shapes
+  (runs/, record clock-layers). The next attempt hangs those clock gates on leaves of their own.
 - A wire-dense patch of the time-surface write logic in the centre channel (record release-6) costs release-6 three
   antenna rounds of about an hour each in the route stage. A congestion screen at placement (screen-1) moved it and
   made the global route fail, so it is not in the flow.
