@@ -12,16 +12,16 @@ Analysis on release-7 and release-6
 The global router binds a net to the clock layers (the block's clock range, met3 to met4, stored by the floorplan
 stage) only when the net is a clock net and no pin on it is a register clock in the timing library. The clock
 gate ``sdlclkp`` holds a latch, so its ``CLK`` is such a pin. Of the 394 traced nets, 22 carry a clock gate's
-``CLK`` beside buffer inputs, and the router gives them every layer. They hold 274 of the shapes, among them the
-longest (``clk_l8_861_out``, a leaf inverter's net to two ``clkbuf_16`` and the filter's clock gate, has met2 runs
+``CLK`` beside buffer inputs, and the router gives them every layer. They hold 274 of the shapes, among them long
+runs (``clk_l8_861_out``, a leaf inverter's net to two ``clkbuf_16`` and the filter's clock gate, has met2 runs
 of 56 and 95 um and a met1 run of 44 um). The other 370 nets drive only buffers and inverters and hold 1,479 shapes.
 
-A plain global route of release-6's ``4_cts.odb`` in a session of its own (two clocks on the ports, no repair)
-put ``clk_g_l3_501_out`` on met3 and met4 between its pins, while the flow's global-route stage, which repairs and
-legalizes after its first route and reroutes the changed nets, left it on met1 and met2 (guides of 27.6 and 69 um on
-met1). Over all nets that drive only buffers, 18 of 296 carry a met1 or met2 guide longer than one gcell (6.9 um)
-in the flow's guides, and 20 in the plain route, so the stage's reroutes do not explain the count either. Which step
-lowered that one net was not found.
+In the flow's guides (release-6's global route, which release-7 kept), 22 of the 394 traced nets carry a met1 or
+met2 guide longer than one gcell (6.9 um): 4 of the mixed nets and 18 that drive only buffers, such as
+``clk_g_l3_501_out`` with met1 guides of 27.6 and 69 um. A global route of release-6's ``4_cts.odb`` in a session of
+its own, with the flow's constraints, layer derates and RC, put that net on met3 and met4 without the flow's
+``pin_access`` step before it and on met1 again with it; over all traced nets the count barely moves (25 without,
+22 with), so which step lowers a net that drives only buffers is not found.
 
 Most shapes are short and lie beside the pins: 1,058 of the 1,755 lie in gcells that hold a pin of their own net,
 and of the 1,013 met1 and met2 segments, 112 are longer than 10 um. The detailed router reaches a li1 pin from met3
