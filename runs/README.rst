@@ -124,4 +124,6 @@ Records
   session's end in its antenna rounds.
 * ``clock-layers.rst``: where the clock shapes below met3 come from (clock gates on nets above the leaves, pin
   access), cl-1 and cl-2, two attempts at the rule that failed, and the next candidate.
+* ``release-8.rst``: release-8, ``make signoff`` from an empty build folder at commit a4b4552, with one antenna round
+  in the route stage.
 * ``history.rst``: what was closed and open up to release-2, moved out of the README.

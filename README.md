@@ -130,7 +130,7 @@ Open, each own check in signoff/pending with its figure:
 - A wire-dense patch of the time-surface write logic in the centre channel (record release-6) costs release-6 three
   antenna rounds of about an hour each in the route stage. A congestion screen at placement (screen-1) moved it and
   made the global route fail, so it is not in the flow.
-- Release 1.0: `make signoff` from an empty build folder, then `signoff run --release`. A whole run needs about
-  8 hours on 13 threads of this machine (release-6: detailed route 1 h 46 min, antenna rounds 2 h 54 min, ECO stage
-  33 min, sign-off 50 min, own checks 40 min). Make keeps a build folder across checkouts
-  (scripts/keep_dates.py), so a run can go on from its last finished stage.
+- Release 1.0: `make signoff` from an empty build folder, then `signoff run --release`. Run release-8 (commit
+  a4b4552, one antenna round in the route stage) started so from an empty folder on 24 December at 23:35 UTC; its
+  stages up to the global route equal release-6's, and its route stage took 3 h 21 min in place of 4 h 41 min
+  (runs/, record release-8). Its ECO stage, views and sign-off were still running when this was written.
