@@ -114,6 +114,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_round.tcl
 # 1 h 16 min), while its second and third took 15 to 4 to 1 in 1 h 40 min and left 69 route violations; the ECO stage
 # that followed, in a session of its own, cleared those violations in 6 passes and its last 2 antenna nets in two short
 # rounds (runs/, record release-6). The ECO stage keeps ECO_ANTENNA_ROUNDS for what the one round leaves
+# (release-8 with one round: the ECO stage's route then ran to its bound with 7 violations left, runs/, record
+# release-8)
 export ANTENNA_ROUNDS = 1
 export ECO_ANTENNA_ROUNDS = 3
 # the ECO stage on the routed block (flow/eco.tcl, before filler placement): repair on parasitics extracted from the

@@ -88,6 +88,7 @@ release-6  d436e7b    make signoff, views     --        +0.335      0.00        
 screen-1   88c4905    global route, failed    --        --          --          --         GRT-0116  --      --
 release-7  abce8f1    ECO stage, sign-off     --        +0.339      0.00        +0.073 ff  0         0       547,184
 cl-2       a4b4552    clock nets rerouted     --        --          --          --         --        0       --
+release-8  a4b4552    ECO stage, stopped      --        --          --          --         0         --      --
 =========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records

@@ -23,5 +23,35 @@ antenna round              03:53         158 nets over the ratio to 15 (250 diod
 
 The ECO stage began at 03:53 on the route's 69 violations and 15 antenna nets. Its sizing matched release-7's (22
 resizings, two clock delay cells, core-clock spread at ss from 0.793 to 0.526 ns in its own estimate, 52 nets to
-reroute), and its route fell from 664 violations at the first pass to 9 by the fourteenth (04:45), far slower than
-release-7's, which started from release-6's route with 83 violations and reached 0 at its sixth pass.
+reroute). Its log::
+
+    eco FIGURE resized_by_extraction 22
+    eco FIGURE clock_spread_after_ns 0.526
+    eco FIGURE rerouted_nets 52
+    eco FIGURE detailed_route_violations 7
+    antenna_round FIGURE antenna_nets_before 16
+    [INFO GRT-0015] Inserted 45 diodes.
+    antenna_round FIGURE antenna_nets_after_round_1 5
+    [INFO GRT-0015] Inserted 21 diodes.
+
+=========================  ============  ==========================================================================
+ECO step                   ended (UTC)   result
+=========================  ============  ==========================================================================
+route of the changed nets  by 05:01      664 violations at the first pass, 7 left at pass 24, the bound
+                                         (ECO_ROUTE_END_ITERATION); release-7's started from 83 and reached 0 at its
+                                         sixth pass
+antenna round 1            05:46-06:08   16 nets to 5 (45 diodes); its route ended at 13 violations at pass 16
+antenna round 2            running       21 diodes; its route at 19 violations by its fourth pass at 06:08
+=========================  ============  ==========================================================================
+
+The route stage's one round saved 1 h 20 min against release-6's three, but the ECO stage, which in release-6 had
+cleared the violations left by three rounds in six passes, did not clear those left by one: its own route and the
+first of its antenna rounds each ran to their bound with violations left, about 2 h in all so far, against
+release-6's 33 min. So the change gained nothing measurable in this run, and the ECO stage's rounds on a route with
+violations left are the slow part now.
+
+This record was written at 06:20 UTC, about an hour before the session's end, with the ECO stage in its antenna
+rounds, so the run does not reach its final database, views, sign-off or own checks in this session and gives no
+target figure. Its build folder is kept with ``5_2_route.odb``. A later session can go on from there
+in a checkout of a4b4552 (``scripts/keep_dates.py`` restores the dates): the ECO stage is then run again from its
+start, followed by filler, fill, the views and sign-off, about 3 to 4 hours on this machine.

@@ -130,7 +130,9 @@ Open, each own check in signoff/pending with its figure:
 - A wire-dense patch of the time-surface write logic in the centre channel (record release-6) costs release-6 three
   antenna rounds of about an hour each in the route stage. A congestion screen at placement (screen-1) moved it and
   made the global route fail, so it is not in the flow.
-- Release 1.0: `make signoff` from an empty build folder, then `signoff run --release`. Run release-8 (commit
-  a4b4552, one antenna round in the route stage) started so from an empty folder on 24 December at 23:35 UTC; its
-  stages up to the global route equal release-6's, and its route stage took 3 h 21 min in place of 4 h 41 min
-  (runs/, record release-8). Its ECO stage, views and sign-off were still running when this was written.
+- Release 1.0: `make signoff` from an empty build folder, then `signoff run --release`, is not made. Run release-8
+  (commit a4b4552, one antenna round in the route stage) started so from an empty folder on 24 December at 23:35
+  UTC. Its stages up to the global route equal release-6's, and its route stage took 3 h 21 min in place of
+  4 h 41 min, but its ECO stage's route and first antenna round each ran to their pass bound with violations left,
+  and the session ended in that stage (runs/, record release-8). Its build folder, with the routed database, is kept
+  for a later session.
