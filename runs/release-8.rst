@@ -50,7 +50,7 @@ first of its antenna rounds each ran to their bound with violations left, about 
 release-6's 33 min. So the change gained nothing measurable in this run, and the ECO stage's rounds on a route with
 violations left are the slow part now.
 
-This record was written at 06:20 UTC, about an hour before the session's end, with the ECO stage in its antenna
+This record was written at 06:10 UTC, about 80 minutes before the session's end, with the ECO stage in its antenna
 rounds, so the run does not reach its final database, views, sign-off or own checks in this session and gives no
 target figure. Its build folder is kept with ``5_2_route.odb``. A later session can go on from there
 in a checkout of a4b4552 (``scripts/keep_dates.py`` restores the dates): the ECO stage is then run again from its
