@@ -33,6 +33,8 @@ reroute). Its log::
     [INFO GRT-0015] Inserted 45 diodes.
     antenna_round FIGURE antenna_nets_after_round_1 5
     [INFO GRT-0015] Inserted 21 diodes.
+    antenna_round FIGURE antenna_nets_after_round_2 1
+    [INFO GRT-0015] Inserted 4 diodes.
 
 =========================  ============  ==========================================================================
 ECO step                   ended (UTC)   result
@@ -41,17 +43,25 @@ route of the changed nets  by 05:01      664 violations at the first pass, 7 lef
                                          (ECO_ROUTE_END_ITERATION); release-7's started from 83 and reached 0 at its
                                          sixth pass
 antenna round 1            05:46-06:08   16 nets to 5 (45 diodes); its route ended at 13 violations at pass 16
-antenna round 2            running       21 diodes; its route at 19 violations by its fourth pass at 06:08
+antenna round 2            about 06:25   5 nets to 1 (21 diodes); its route ended at 19 violations at pass 16
+antenna round 3            running       4 diodes; its route at 25 violations at 06:29
 =========================  ============  ==========================================================================
 
 The route stage's one round saved 1 h 20 min against release-6's three, but the ECO stage, which in release-6 had
 cleared the violations left by three rounds in six passes, did not clear those left by one: its own route and the
-first of its antenna rounds each ran to their bound with violations left, about 2 h in all so far, against
-release-6's 33 min. So the change gained nothing measurable in this run, and the ECO stage's rounds on a route with
-violations left are the slow part now.
+first two of its antenna rounds each ran to their bound with violations left, about 2 h 35 min in all by 06:29,
+against release-6's 33 min. If the third round's route also ends with violations, the stage hands the filler stage
+a route that sign-off's routing and drc checks would refuse. The change therefore did not shorten this run. The
+violations that the routes leave (``5_2_eco_drc.rpt``: 7; ``5_route_antenna_drc.rpt`` of the second round: 19) all lie
+between x = 1,585 and 1,601 um and y = 477 and 507 um, inside the wire-dense patch of the time-surface write logic
+(record release-6).
 
-This record was written at 06:10 UTC, about 80 minutes before the session's end, with the ECO stage in its antenna
+This record was written at 06:30 UTC, about an hour before the session's end, with the ECO stage in its antenna
 rounds, so the run does not reach its final database, views, sign-off or own checks in this session and gives no
 target figure. Its build folder is kept with ``5_2_route.odb``. A later session can go on from there
 in a checkout of a4b4552 (``scripts/keep_dates.py`` restores the dates): the ECO stage is then run again from its
 start, followed by filler, fill, the views and sign-off, about 3 to 4 hours on this machine.
+
+Since the ECO stage did not clear the violations of a one-round route, a run with the route stage's three rounds
+(release-6's form, whose ECO stage routed clean) spread over two sessions with the kept build folder is the other
+way to a release, as is finding why the rounds' routes stall in the time-surface patch.
