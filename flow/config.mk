@@ -110,13 +110,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # under the placement padding before their detailed route; on route-8's routed database one round took the nets
 # over the antenna ratio from 181 to 28 in a route of nine passes (ant-3), and release-2 kept 25 after one round
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_round.tcl
-# one round in the route stage: on release-6 its first round took the nets over the ratio from 158 to 15 (250 diodes,
-# 1 h 16 min), while its second and third took 15 to 4 to 1 in 1 h 40 min and left 69 route violations; the ECO stage
-# that followed, in a session of its own, cleared those violations in 6 passes and its last 2 antenna nets in two short
-# rounds (runs/, record release-6). The ECO stage keeps ECO_ANTENNA_ROUNDS for what the one round leaves
-# (release-8 with one round: the ECO stage's route then ran to its bound with 7 violations left, runs/, record
-# release-8)
-export ANTENNA_ROUNDS = 1
+# three rounds in the route stage, then up to three in the ECO stage for what they leave. With one round in the
+# route stage, the ECO stage's routes ran to their bound inside the time-surface region (runs/, record release-8)
+export ANTENNA_ROUNDS = 3
 export ECO_ANTENNA_ROUNDS = 3
 # the ECO stage on the routed block (flow/eco.tcl, before filler placement): repair on parasitics extracted from the
 # detailed route, a detailed route of the changed nets, the antenna rounds; its route has a bound of its own, since
