@@ -86,9 +86,9 @@ own share below 3% less the block's. The SRAM power is the typical view's, so th
 Clocks and resets
 -----------------
 
-``clk`` is 75 MHz and ``pclk`` 25 MHz, asynchronous to each other. The configuration crossing holds the core's ready
-status low for 32 ``clk`` cycles after a core reset, so that the APB side always sees the reset; this covers any
-``pclk`` of 10 MHz or more. Both resets are asserted asynchronously and released through synchronizers inside the
+``clk`` is 75 MHz and ``pclk`` 10 to 25 MHz, asynchronous to each other. The configuration crossing holds the core's
+ready status low for 32 ``clk`` cycles after a core reset, so that the APB side always sees the reset, and this hold
+sets the lower bound of 10 MHz. Both resets are asserted asynchronously and released through synchronizers inside the
 block, so the chip may release them at any time; ``test_mode`` bypasses the synchronizers and must be 0 in
 functional operation.
 

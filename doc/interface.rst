@@ -15,7 +15,7 @@ port                    dir    clock   function
 ======================  =====  ======  ==========================================================
 ``clk``                 in     --      core clock, 75 MHz (13.333 ns)
 ``rst_n``               in     async   core reset, active low, asynchronous assertion
-``pclk``                in     --      APB clock, 25 MHz (40 ns), asynchronous to ``clk``
+``pclk``                in     --      APB clock, 10 to 25 MHz, asynchronous to ``clk``
 ``presetn``             in     async   APB reset, active low, asynchronous assertion
 ``evt_tdata[31:0]``     in     clk     event word
 ``evt_tvalid``          in     clk     event word valid
@@ -121,9 +121,11 @@ The coordinates u = (x - 160) / 128 and v = (y - 160) / 128 are used throughout,
 scaled frame. A circle of radius r pixels around (160, 160) is a = B = D = E = 0 and F = -(r / 128)^2 / 2.
 
 Records wait in an output buffer of two records. The filter starts a step only when the buffer, counting the step in
-progress, has room for its record. While ``res_tready`` is held low, two records wait in the buffer and four points
-in the queue. A point that arrives at a full queue is dropped and counted in the drop count and ``POINT_DROPS``.
-Events are never dropped for backpressure.
+progress, has room for its record. A record's place in the buffer counts as taken up to and including the cycle in
+which its high beat transfers. While ``res_tready`` is held low, two records wait in the buffer and four points in the
+queue. A point that arrives at a full queue is dropped and counted in the drop count and ``POINT_DROPS``, but a point
+that arrives in the cycle in which the filter takes a point from a full queue takes the freed place. Events are never
+dropped for backpressure.
 
 Registers
 ---------
@@ -172,10 +174,11 @@ A write takes effect at one ``clk`` edge, before the core answers the APB side. 
 configuration when it works on an event, so an event that is in the pipeline while a write takes effect can see the
 old value at one stage and the new one at a later stage; which one it sees is free. Every event accepted after the APB
 write has completed sees the new value at every stage, and every event whose record was sent before the write began
-saw the old value throughout. A restart through ``CONTROL`` and a point in the filter at the same time: the step in
-progress completes with the old parameters, and its record is either the last one before the restart or is sent
-with counts already cleared; which one is free. Reads of the counters and parameters return a value taken at one
-``clk`` edge.
+saw the old value throughout. In the one filter step that a ``SHIFTS`` write meets, each parameter can be updated
+with the old or the new s. A restart through ``CONTROL`` lets a step in progress complete with the old parameters
+and send its record with the old counts, as the last record before the restart. The parameters and both counts then
+start again from 0 for the next point. Reads of the counters and parameters return a value taken at one ``clk``
+edge.
 
 Resets
 ------
@@ -211,6 +214,8 @@ APB reset (``presetn``)
   and no old acknowledge is seen; it can first be high in the cycle after the fifth ``pclk`` edge that follows the
   release (two edges for the reset synchronizer, two for the refill, one for the registered answer). An access that is
   then in its setup or access phase is served normally.
+* When both resets overlap, an access is answered once the APB side has left its reset. It ends with an error while
+  the APB side still sees the core's ready status low, and is served normally otherwise.
 * An access that was in progress when ``presetn`` fell may or may not have taken effect; which one is free.
 
 Requests that meet

@@ -134,7 +134,9 @@ A half written at time t is expired from t + 16.384 ms and cleared by t + 22.8 m
 A sweep write is dropped when an event write to the same word is queued at or after the edge that registers the
 sweep's read data; the event's merge has already cleared the expired half. Pending sweep steps are counted; while
 more than 32 are pending, no item is taken, time-high items included, so the count stays at 36 or below. A step is
-done only when all its writes are queued. The pointer is 0 after reset and keeps its place across a discontinuity.
+done only when all its writes are queued. Its read waits for a free cycle and its writes for room in the write queue,
+so the step rate is free. The limit of 32 pending steps keeps the sweep up with the time base. The pointer is 0 after
+reset and keeps its place across a discontinuity.
 
 Clear
 ~~~~~
@@ -212,8 +214,11 @@ signed 24-bit integers in units of 2^-20, and reset to 0. Per point:
 
 ``>>>`` is an arithmetic shift (rounding toward minus infinity). These are 11 products per point (``UU``, ``VV``,
 ``UV``, four for d and four for the update), shared over two multipliers. The gain of a step on d is
-``2^-s * |f|^2`` with ``|f|^2`` at most about 7.2, so every s from 2 upwards is stable; the time constant is about
-``2^s`` points.
+``2^-s * |f|^2`` with ``|f|^2`` at most about 7.2, so every s from 2 upwards is stable along the directions that the
+points excite, and d settles with a time constant of about ``2^s`` points. Parameters that the points excite weakly,
+as for an ellipse far from the centre, settle over many times that. Because every shift rounds toward minus infinity,
+a parameter along a direction that the points do not excite (a few repeated points, for example) creeps by less than
+one unit a point until it saturates.
 
 Each step produces a record (see the interface document) with the parameters' bits 23:8. The record's drop count
 is the count when the filter takes the point. Its saturated bit is set when d, or any updated parameter, was
