@@ -453,6 +453,21 @@ clock-skew-cts-fails:
 	$(RULE) tests/rules/delay_clock_sink.py $(RESULTS)/4_cts.odb $(RULES_BUILD)/delayed_sink_cts.odb
 	ODB=$(RULES_BUILD)/delayed_sink_cts.odb CORNER=tt_025C_1v80 $(CTS_SKEW); test $$? -eq 1
 
+# sram read data 3 ns after the clock edge at ss (specification, timing budgets), on sign-off's extraction; the
+# check must refuse read data at 6 ns, which leaves no path its time
+SRAM_SPEF ?= $(SIGNOFF_OUT)/stanger_et/parasitics/ss_100C_1v60.spef
+SRAM_MARGIN = ODB=$(RULES_DB) SPEF=$(SRAM_SPEF) SDC=$(SKEW_SDC) SIGNOFF_MODE=func openroad -no_init -exit \
+    scripts/sram_read_margin.tcl
+
+.PHONY: sram-read-margin sram-read-margin-fails
+sram-read-margin:
+	$(SRAM_MARGIN)
+
+sram-read-margin-fails:
+	READ_NS=6.0 $(SRAM_MARGIN); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "sram_read_margin refused read data at 6 ns, as it must"; \
+	else echo "sram_read_margin did not refuse read data at 6 ns (exit $$status)"; exit 1; fi
+
 # every rule check must report the bad database that its builder makes from the routed one
 test-rules:
 	mkdir -p $(RULES_BUILD)
@@ -468,7 +483,7 @@ test-rules:
 # the whole pass: every stage from a clean checkout to the routed GDS and its views, then the sign-off command
 # and the own scripts; every step runs, and the pass fails if any of them failed
 OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails rule-clock-layers rule-cell-padding rule-band-wires \
-    clock-skew test-rules check-floorplan check-views
+    clock-skew sram-read-margin sram-read-margin-fails test-rules check-floorplan check-views
 
 .PHONY: signoff signoff-run own-checks
 signoff: views

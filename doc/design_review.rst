@@ -178,7 +178,8 @@ below give the tools' figures. Six statements of the plan failed against the kit
      - minor
      - The specification gives both: 5.7 ns in static timing, and the ``dout`` paths kept short enough to pass with
        3 ns.
-     - setup at ss on the routed block (sign-off)
+     - setup at ss on the routed block (sign-off); ``make sram-read-margin`` (read data annotated at 3 ns, ss,
+       sign-off's extraction) on the routed block
    * - 23
      - Membrane banks 1 and 2 in row 4 without a column: with bank 1 west, the potentials of channels 2 and 5 both
        span the two columns (1,170 to 1,300 um between their bits).

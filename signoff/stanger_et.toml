@@ -31,6 +31,34 @@ reason = "the kit's view limits these inputs to a 0.04 ns transition, which no c
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+# the chip reaches the supplies only at the die's west and east edges, so each met5 strap is fed at both ends
+# (written by scripts/power_sources.py from the floorplan database)
+sources.VDD = [
+    ["met5", 1.60, 105.44], ["met5", 2889.50, 105.44], ["met5", 1.60, 205.44], ["met5", 2889.50, 205.44],
+    ["met5", 1.60, 305.44], ["met5", 2889.50, 305.44], ["met5", 1.60, 405.44], ["met5", 2889.50, 405.44],
+    ["met5", 1.60, 505.44], ["met5", 2889.50, 505.44], ["met5", 1.60, 605.44], ["met5", 2889.50, 605.44],
+    ["met5", 1.60, 705.44], ["met5", 2889.50, 705.44], ["met5", 1.60, 805.44], ["met5", 2889.50, 805.44],
+    ["met5", 1.60, 905.44], ["met5", 2889.50, 905.44], ["met5", 1.60, 1005.44], ["met5", 2889.50, 1005.44],
+    ["met5", 1.60, 1105.44], ["met5", 2889.50, 1105.44], ["met5", 1.60, 1205.44], ["met5", 2889.50, 1205.44],
+    ["met5", 1.60, 1305.44], ["met5", 2889.50, 1305.44], ["met5", 1.60, 1405.44], ["met5", 2889.50, 1405.44],
+    ["met5", 1.60, 1505.44], ["met5", 2889.50, 1505.44], ["met5", 1.60, 1605.44], ["met5", 2889.50, 1605.44],
+    ["met5", 1.60, 1705.44], ["met5", 2889.50, 1705.44], ["met5", 1.60, 1805.44], ["met5", 2889.50, 1805.44],
+    ["met5", 1.60, 1905.44], ["met5", 2889.50, 1905.44], ["met5", 1.60, 2005.44], ["met5", 2889.50, 2005.44],
+    ["met5", 1.60, 2105.44], ["met5", 2889.50, 2105.44], ["met5", 1.60, 2205.44], ["met5", 2889.50, 2205.44]
+]
+sources.VSS = [
+    ["met5", 1.60, 55.44], ["met5", 2889.50, 55.44], ["met5", 1.60, 155.44], ["met5", 2889.50, 155.44],
+    ["met5", 1.60, 255.44], ["met5", 2889.50, 255.44], ["met5", 1.60, 355.44], ["met5", 2889.50, 355.44],
+    ["met5", 1.60, 455.44], ["met5", 2889.50, 455.44], ["met5", 1.60, 555.44], ["met5", 2889.50, 555.44],
+    ["met5", 1.60, 655.44], ["met5", 2889.50, 655.44], ["met5", 1.60, 755.44], ["met5", 2889.50, 755.44],
+    ["met5", 1.60, 855.44], ["met5", 2889.50, 855.44], ["met5", 1.60, 955.44], ["met5", 2889.50, 955.44],
+    ["met5", 1.60, 1055.44], ["met5", 2889.50, 1055.44], ["met5", 1.60, 1155.44], ["met5", 2889.50, 1155.44],
+    ["met5", 1.60, 1255.44], ["met5", 2889.50, 1255.44], ["met5", 1.60, 1355.44], ["met5", 2889.50, 1355.44],
+    ["met5", 1.60, 1455.44], ["met5", 2889.50, 1455.44], ["met5", 1.60, 1555.44], ["met5", 2889.50, 1555.44],
+    ["met5", 1.60, 1655.44], ["met5", 2889.50, 1655.44], ["met5", 1.60, 1755.44], ["met5", 2889.50, 1755.44],
+    ["met5", 1.60, 1855.44], ["met5", 2889.50, 1855.44], ["met5", 1.60, 1955.44], ["met5", 2889.50, 1955.44],
+    ["met5", 1.60, 2055.44], ["met5", 2889.50, 2055.44], ["met5", 1.60, 2155.44], ["met5", 2889.50, 2155.44]
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
