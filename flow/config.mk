@@ -135,6 +135,9 @@ export ECO_MACRO_BUFFER = sky130_fd_sc_hd__buf_4
 export ECO_CLOCK_LEAD = 0.1
 export ECO_CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s15_1
 export ECO_HOLD_MARGIN = 0.05
+# sram read data at 3 ns after the clock edge in the round's setup repair (specification, timing budgets)
+export ECO_SRAM_MASTER = $(SRAM)
+export ECO_SRAM_READ_NS = 3.0
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supplies.tcl
 
 # antennas: own repair with margin after global routing, the flow's own after detailed routing

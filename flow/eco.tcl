@@ -353,6 +353,23 @@ global_route -start_incremental
 ::eco_figures sized
 # the pins that the sizing left over their limits, for the log
 report_check_types -max_slew -max_capacitance -violators
+# sram read data is timed at ECO_SRAM_READ_NS after the clock edge, as the own check does at sign-off, because the
+# slow corner's macro is slower than its typical view by an amount no view gives. The arcs are annotated for setup
+# only and the sram's delay derate is taken off them.
+set eco_sram_cells [get_lib_cells */$::env(ECO_SRAM_MASTER)]
+set_timing_derate -late 1.0 -cell_delay $eco_sram_cells
+foreach eco_sram [get_cells -hierarchical -filter "ref_name == $::env(ECO_SRAM_MASTER)"] {
+    foreach port {0 1} {
+        set clock_pin [get_pins [get_full_name $eco_sram]/clk$port]
+        foreach pin [get_pins [get_full_name $eco_sram]/dout$port*] {
+            sta::set_assigned_delay -cell -from $clock_pin -to $pin -max -rise $::env(ECO_SRAM_READ_NS)
+            sta::set_assigned_delay -cell -from $clock_pin -to $pin -max -fall $::env(ECO_SRAM_READ_NS)
+        }
+    }
+}
+report_checks -through [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(ECO_SRAM_MASTER)"] \
+    -filter "direction == output"] -digits 3
+
 # the flow erases its own slack margins in the routing stages, so the round has margins of its own
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
