@@ -89,6 +89,7 @@ screen-1   88c4905    global route, failed    --        --          --          
 release-7  abce8f1    ECO stage, sign-off     --        +0.339      0.00        +0.073 ff  0         0       547,184
 cl-2       a4b4552    clock nets rerouted     --        --          --          --         --        0       --
 release-8  a4b4552    ECO stage, stopped      --        --          --          --         0         --      --
+cl-3       c9c2f32    global route            --        -0.10       -0.10       +0.10      0         --      --
 =========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records
@@ -125,6 +126,8 @@ Records
   session's end in its antenna rounds.
 * ``clock-layers.rst``: where the clock shapes below met3 come from (clock gates on nets above the leaves, pin
   access), cl-1 and cl-2, two attempts at the rule that failed, and the next candidate.
+* ``clock-layers-3.rst``: cl-3, clock gates hung on leaves of their own in the planned tree, judged at global route
+  against release-9's files (gates off every net above the leaves, long met1 and met2 guides not fewer, not adopted).
 * ``release-8.rst``: release-8, ``make signoff`` from an empty build folder at commit a4b4552, with one antenna round
   in the route stage.
 * ``history.rst``: what was closed and open up to release-2, moved out of the README.

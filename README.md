@@ -4,7 +4,7 @@ Stanger-ET is the event-camera pupil tracker of the eye-tracking sensor chip. It
 from the readout of a 320 x 320 event array, keeps a decaying time surface of 40 x 40 tiles, convolves each event's
 3 x 3 tile neighbourhood with eight 3 x 3 x 2 kernels, integrates the results into leaky integrate-and-fire neurons at
 20 x 20 positions, and fits an ellipse to the spikes of the pupil-edge channels, which leaves the block as 128-bit
-records on a 64-bit AXI4-Stream. An APB slave on its own 25 MHz clock sets kernels, thresholds and time constants.
+records on a 64-bit AXI4-Stream. An APB slave on its own clock of 10 to 25 MHz sets kernels, thresholds and time constants.
 It is one flat sky130hd block at 75 MHz with eight 512 x 32 SRAMs, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, clock-tree and repair hooks.
 
@@ -67,7 +67,7 @@ the IR drop rest on the SRAM's typical-only view and are estimates.
 | tests/ | the case generator and its cases, bad inputs for the project's own checks |
 | constraints/ | the SDC, one file for the modes `func` and `shift` and for the flow |
 | flow/ | ORFS configuration, platform set-up with the fitted wire and via RC, synthesis, floorplan, pins, grid, scan and clock-tree hooks |
-| scripts/ | the floorplan check, the four-state and scan-shift simulations, the clock-skew script, the layout picture, the wire and via RC fit |
+| scripts/ | the floorplan check, the four-state and scan-shift simulations, the clock-skew and SRAM read-margin scripts, the supply feed points for sign-off, the layout picture, the wire and via RC fit |
 | rules/ | the rule scripts of requirement 6 |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 
@@ -87,7 +87,7 @@ Debian's `rumur` package.
 | `make views` | the hand-off views of the routed block under build/flow/views: GDS, abstract LEF, Liberty at ss, tt and ff (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | every stage from a clean checkout to the views, then `signoff run` and the project's own checks on the final database; fails unless all pass |
 | `make model` | the Murphi models (outside CI) |
-| `make four-state`, `scan-shift`, `rules`, `clock-skew` | the project's own checks |
+| `make four-state`, `scan-shift`, `rules`, `clock-skew`, `sram-read-margin` | the project's own checks |
 
 `bash .ci/run` runs `make ci` from a clean clone.
 
@@ -126,7 +126,8 @@ Open, each own check in signoff/pending with its figure:
 - Clock layers: 1,755 shapes on 394 nets (release-7). 22 of the nets carry a clock gate's `CLK`, which the global
   router takes as a register clock and so routes on every layer, and 1,058 shapes lie beside the nets' own pins.
   Guides cut to the cells (cl-1) stopped the router, and guides lifted to met3 and met4 (cl-2) gave 1,900 shapes
-  (runs/, record clock-layers). The next attempt hangs those clock gates on leaves of their own.
+  (runs/, record clock-layers). Clock gates hung on leaves of their own (cl-3) left no gate on a net above the
+  leaves, but the global route kept long met1 and met2 guides on as many nets (runs/, record clock-layers-3).
 - A wire-dense patch of the time-surface write logic in the centre channel (record release-6) costs release-6 three
   antenna rounds of about an hour each in the route stage. A congestion screen at placement (screen-1) moved it and
   made the global route fail, so it is not in the flow.
