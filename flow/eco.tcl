@@ -362,8 +362,12 @@ foreach eco_sram [get_cells -hierarchical -filter "ref_name == $::env(ECO_SRAM_M
     foreach port {0 1} {
         set clock_pin [get_pins [get_full_name $eco_sram]/clk$port]
         foreach pin [get_pins [get_full_name $eco_sram]/dout$port*] {
-            sta::set_assigned_delay -cell -from $clock_pin -to $pin -max -rise $::env(ECO_SRAM_READ_NS)
-            sta::set_assigned_delay -cell -from $clock_pin -to $pin -max -fall $::env(ECO_SRAM_READ_NS)
+            foreach scene [get_scenes] {
+                foreach edge {-rise -fall} {
+                    sta::set_assigned_delay -cell -scene $scene -from $clock_pin -to $pin -max $edge \
+                        $::env(ECO_SRAM_READ_NS)
+                }
+            }
         }
     }
 }
