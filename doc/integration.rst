@@ -4,8 +4,9 @@ Stanger-ET integration notes
 Stanger-ET is delivered as one flat hard block, ``stanger_et``, with its GDS, abstract LEF, Liberty timing models,
 netlist, SPEF and SDC, and with the rule scripts in ``rules/``. These notes list what the chip around it must provide
 and what it may assume. The ports and registers are in the Stanger-ET interface document. Figures below come from
-run release-7 (the delay-balanced clock tree, with the ECO stage's delay cells on two SRAM read clocks; runs/, record
-release-6), which sign-off passed, unless a line names another run.
+run release-9 (``make signoff`` from an empty build folder, with the delay-balanced clock tree and the ECO stage's
+delay cells on two SRAM read clocks; runs/, record release-9), which sign-off passed, unless a line names another
+run.
 
 Outline, bands and keep-out
 ---------------------------
@@ -45,7 +46,7 @@ Timing at the ports
 -------------------
 
 Port budgets count from the mean clock arrival at the block's port registers, so the chip's tree must deliver
-``clk`` and ``pclk`` to the pins early by that mean. Sign-off's port-register figures on release-7 (extracted, no
+``clk`` and ``pclk`` to the pins early by that mean. Sign-off's port-register figures on release-9 (extracted, no
 derate) are:
 
 ======  ==============================  ==============================
@@ -57,7 +58,7 @@ ff      1.632 ns (0.109 ns)             0.537 ns (0.041 ns)
 ======  ==============================  ==============================
 
 Over every register and SRAM clock pin the ``clk`` arrival spreads from 4.344 to 4.870 ns at ss, 0.526 ns against
-the specification's 0.6 ns, and by 0.343 ns at tt and 0.272 ns at ff (``scripts/clock_skew.tcl`` on release-7).
+the specification's 0.6 ns, and by 0.343 ns at tt and 0.272 ns at ff (``scripts/clock_skew.tcl`` on release-9).
 
 ================================  ===============  =============================================================
 ports                             budget           assumption
@@ -79,9 +80,9 @@ Power
 
 The grid has met1 rails, met4 straps (1.6 um at a 40 um pitch, none in the bands) and met5 straps (3.2 um at a
 100 um pitch), fed at the west and east ends of the met5 straps, which the chip must reach. The block's own static
-drop from those ends, with each SRAM taken at 5 mW, was 0.107% on ``VDD`` and 0.108% on ``VSS`` (1.95 mV) in
-sign-off on release-7, against the specification's 3%. The chip's drop up to the strap ends adds to it, so the chip keeps its
-own share below 3% less the block's. The SRAM power is the typical view's, so these figures are estimates.
+drop from those ends, with each SRAM taken at 5 mW, is 0.58% (10.4 mV) on ``VDD`` and on ``VSS`` in sign-off on
+release-9, with every strap fed at its two ends only, against the specification's 3%. The chip's drop up to the strap
+ends adds to it, so the chip keeps its own share below 2.4% of the supply. The SRAM power is the typical view's, so these figures are estimates.
 
 Clocks and resets
 -----------------

@@ -497,8 +497,9 @@ The static drop estimate takes the logic at 168 mW (a vectorless estimate at pla
 21 mW sequential) and each SRAM at 5 mW, 208 mW in all, so about 116 mA a rail at 1.8 V. A met5 strap fed at both
 ends with a uniform load drops I x R / 8; 22 straps of 3.2 um (0.0285 ohm a square) across 2,888 um carry 5.3 mA and
 have 25.7 ohm each, so each drops about 17 mV, 0.9% of the supply, against the limit of 3% (54 mV).
-The met4 straps and the met1 rails add well under 1 mV. This is an estimate by hand; the sign-off drop check gives
-the figure.
+The met4 straps and the met1 rails add well under 1 mV. This is an estimate by hand. Sign-off feeds each strap at its
+two ends only and reads a worst drop of 10.4 mV (0.58%) on each rail at 120.4 mW (run release-9), where the
+estimate scaled to that power gives 9.8 mV along met5.
 
 RTL freeze
 ----------

@@ -77,7 +77,7 @@ fp-2       9a19c55    global route, failed    --        -0.83       -2.2        
 fp-3       3434879    global route            --        -0.32       -1.14       -0.87      0         --      --
 release-3  891202a    make signoff, GDS       --        void        void        void       0         0       536,580
 rel3n      891202a    sign-off, nets renamed  --        +0.45       0.00        +0.08 ff   0         0       536,580
-release-4  44915d2    antenna rounds, stopped --        --          --          --         0         0       --
+release-4  44915d2    antenna rounds, stop    --        --          --          --         0         0       --
 release-5  93cb7d4    make signoff, views     --        +0.446      0.00        +0.084 ff  0         0       536,682
 cts-g3     44915d2    clock tree hook only    --        --          --          --         --        --      --
 cts-r0     44915d2    clock tree hook only    --        --          --          --         --        --      --
@@ -90,6 +90,7 @@ release-7  abce8f1    ECO stage, sign-off     --        +0.339      0.00        
 cl-2       a4b4552    clock nets rerouted     --        --          --          --         --        0       --
 release-8  a4b4552    ECO stage, stopped      --        --          --          --         0         --      --
 cl-3       c9c2f32    global route            --        -0.10       -0.10       +0.10      0         --      --
+release-9  aa2a4e4    make signoff, sign-off  --        +0.339      0.00        +0.073 ff  0         0       547,186
 =========  =========  ======================  ========  ==========  ==========  =========  ========  ======  ============
 
 Records
@@ -130,4 +131,6 @@ Records
   against release-9's files (gates off every net above the leaves, long met1 and met2 guides not fewer, not adopted).
 * ``release-8.rst``: release-8, ``make signoff`` from an empty build folder at commit a4b4552, with one antenna round
   in the route stage.
+* ``release-9.rst``: release-9, ``make signoff`` from an empty build folder (commit aa2a4e4 for the ECO stage and
+  after), the supplies fed at the strap ends and the SRAM read data timed at 3 ns; SIGNOFF PASS.
 * ``history.rst``: what was closed and open up to release-2, moved out of the README.

@@ -8,43 +8,44 @@ records on a 64-bit AXI4-Stream. An APB slave on its own clock of 10 to 25 MHz s
 It is one flat sky130hd block at 75 MHz with eight 512 x 32 SRAMs, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, clock-tree and repair hooks.
 
-![Routed block of run release-7: eight SRAMs in two columns, the FIFO in row 3 west, logic in the centre channel and the channel over the FIFO, met4 and met5 straps](runs/routed_release-7.png)
+![Routed block of run release-9: eight SRAMs in two columns, the FIFO in row 3 west, logic in the centre channel and the channel over the FIFO, met4 and met5 straps](runs/routed_release-9.png)
 
-*Routed block of run release-7 (record release-6), drawn by `make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4 and met5 straps.*
+*Routed block of run release-9 (record release-9), drawn by `make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4 and met5 straps.*
 
-Run release-7 (release-6's route with the ECO stage of commit abce8f1; runs/, record release-6) ends with
-**SIGNOFF PASS**: every check of the `signoff` command passes, and of the project's own checks only clock layers
-misses (1,755 shapes). Core-clock skew, open until release-6 (0.794 ns at ss), is 0.526 ns at ss once the ECO stage
-delays two SRAM read clocks that led the registers. It is not a release: the run went on from release-6's routed
-block, which continued from an earlier run's global route, so no run from an empty build folder stands behind it,
-and clock layers stays open. `signoff run --release` on the same database passes the release bars too.
+Run release-9 (`make signoff` from an empty build folder at commit aa2a4e4; runs/, record release-9) ends with
+**SIGNOFF PASS**: every check of the `signoff` command passes, with each supply fed only at the two ends of every
+met5 strap, and of the project's own checks only clock layers misses (1,755 shapes). Its figures equal release-7's
+but for the supply drop, now 0.58%, and the ECO stage's one extra sizing for the SRAM read-data budget. `signoff run --release`
+on the same database also passes (SIGNOFF PASS with the release bars). The clock-layer miss is listed below, so the
+block goes to the chip with that miss named.
 
 ## Targets and results
 
-Figures are from release-7 unless the run column names another. Figures on paths through an SRAM, the power and
+Figures are from release-9 unless the run column names another. Figures on paths through an SRAM, the power and
 the IR drop rest on the SRAM's typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | sign-off's bench check on release-7 |
-| latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | sign-off's bench check on release-7 |
-| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.339 ns | release-7 (sign-off) |
-| hold at ss and ff | slack at least 0 | +0.367 ns at ss, +0.073 ns at ff | release-7 (sign-off) |
-| `shift` mode | slack at least 0 | +12.606 ns setup at ss, hold as `func`; scan shift 0 misses over eight chains | release-7 (sign-off, `make scan-shift`) |
-| core-clock skew | at most 0.6 ns | 0.526 ns at ss, 0.343 at tt, 0.272 at ff; release-6: 0.794 ns at ss | `scripts/clock_skew.tcl` on release-7 |
-| port-register skew | at most 0.5 ns | 0.255 ns at ss for `clk` | release-7 (sign-off) |
-| clock transition | at most 150 ps at tt | 114 ps worst | release-7 (sign-off) |
-| static IR drop | at most 3% a rail | 0.108%, 1.95 mV, worst rail (estimate) | release-7 (sign-off) |
-| clock nets above the leaves on met3 and met4 | 0 violations | 1,755 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-7 |
-| empty site beside every cell with six or more signal pins | 0 violations | 0 | `rules/cell_padding.py` on release-7 |
-| no met4 of the block in the two bands | 0 violations | 0 | `rules/band_wires.py` on release-7 |
-| antenna ratio | 0 nets over | 0 nets over | release-7 (sign-off) |
-| transitions and loads | 0 pins over | 0 at every corner | release-7 (sign-off) |
-| DRC and LVS | 0 | drc and lvs pass | release-7 (sign-off) |
-| starting utilization | 45% | 45.1% of the core after routing (sign-off's `utilisation_pct`) | release-7 (sign-off) |
-| die area (frozen at RTL freeze) | at most 6,440,446 um2 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | release-7 (sign-off) |
-| line and branch coverage | at least 90% | 99.6% lines, 98.3% branches | release-7 (sign-off) |
-| mutants caught | 85% of all, 70% of control | 93.3% of all, 100% of control | release-7 (sign-off) |
+| sustained rate | at most 4 cycles an event | 3.9996 cycles (`bench_cycles_per_event`) | sign-off's bench check on release-9 |
+| latency, FIFO empty | at most 18 cycles | 17 cycles (`bench_event_latency_cycles`) | sign-off's bench check on release-9 |
+| setup, ss 1.60 V 100 C, 5% OCV, `func` | slack at least 0 | +0.339 ns | release-9 (sign-off) |
+| hold at ss and ff | slack at least 0 | +0.367 ns at ss, +0.073 ns at ff | release-9 (sign-off) |
+| `shift` mode | slack at least 0 | +12.606 ns setup at ss, hold as `func`; scan shift 0 misses over eight chains | release-9 (sign-off, `make scan-shift`) |
+| core-clock skew | at most 0.6 ns | 0.526 ns at ss, 0.343 at tt, 0.272 at ff | `scripts/clock_skew.tcl` on release-9 |
+| port-register skew | at most 0.5 ns | 0.255 ns at ss for `clk` | release-9 (sign-off) |
+| clock transition | at most 150 ps at tt | 114 ps worst | release-9 (sign-off) |
+| static IR drop, fed at both ends of every met5 strap | at most 3% a rail | 0.58%, 10.4 mV, on `VDD` and on `VSS` at 120.4 mW (estimate) | release-9 (sign-off) |
+| SRAM read data 3 ns after the clock edge at ss | slack at least 0 on every SRAM | +0.123 ns worst (time-surface bank 3), +1.707 ns best | `make sram-read-margin` on release-9 |
+| clock nets above the leaves on met3 and met4 | 0 violations | 1,755 shapes on met1 and met2 or their vias outside the cells they reach (missed) | `rules/clock_layers.py` on release-9 |
+| empty site beside every cell with six or more signal pins | 0 violations | 0 | `rules/cell_padding.py` on release-9 |
+| no met4 of the block in the two bands | 0 violations | 0 | `rules/band_wires.py` on release-9 |
+| antenna ratio | 0 nets over | 0 nets over | release-9 (sign-off) |
+| transitions and loads | 0 pins over | 0 at every corner | release-9 (sign-off) |
+| DRC and LVS | 0 | drc and lvs pass | release-9 (sign-off) |
+| starting utilization | 45% | 45.1% of the core after routing (sign-off's `utilisation_pct`) | release-9 (sign-off) |
+| die area (frozen at RTL freeze) | at most 6,440,446 um2 | 2,891.10 x 2,227.68 um = 6,440,446 um2 | release-9 (sign-off) |
+| line and branch coverage | at least 90% | 99.6% lines, 98.3% branches | release-9 (sign-off) |
+| mutants caught | 85% of all, 70% of control | 93.3% of all, 100% of control | release-9 (sign-off) |
 
 ## Documents
 
@@ -116,24 +117,30 @@ Closed (the history up to release-2 is in runs/history.rst):
 - Core-clock skew: 0.526 ns at ss, 0.343 at tt, 0.272 at ff on release-7. The delay-balanced tree keeps the
   registers within 0.460 ns at ss, and the ECO stage puts a clock delay cell ahead of the leaf of an SRAM clock pin
   more than 0.1 ns ahead of the registers (two on release-7).
-- Sign-off recorded: `signoff run --record` on release-7 wrote runs/signoff.csv (SIGNOFF PASS).
+- Sign-off recorded: `signoff run --record` on release-7 wrote runs/signoff.csv (SIGNOFF PASS), and release-9's
+  figures lie within its bounds (sign-off's record check).
+- Supply drop judged where the chip feeds the block: sign-off's drop check feeds each rail at both ends of every
+  met5 strap (`[power] sources`, written by scripts/power_sources.py), 0.58% on release-9 in place of 0.108% with
+  every strap an ideal source.
+- SRAM read data at 3 ns (specification, timing budgets): the ECO stage's setup repair and the own check
+  `make sram-read-margin` time the read data 3 ns after the clock edge at ss; worst +0.123 ns on release-9, and read
+  data at 6 ns is refused (`make sram-read-margin-fails`).
 - CI (`make ci`) passed on a clean clone of 4df13ad with an empty HOME (40 minutes at low priority beside a
-  sign-off run), and the project's CI passed on 88c4905. Later commits change run records, documents, the pending
-  list and runs/signoff.csv.
+  sign-off run), and the project's CI passed on 88c4905. `bash .ci/run` passed on a clean clone of ab30faf with an empty HOME (33 min,
+  at low priority beside the route of release-9).
 
 Open, each own check in signoff/pending with its figure:
 
-- Clock layers: 1,755 shapes on 394 nets (release-7). 22 of the nets carry a clock gate's `CLK`, which the global
+- Clock layers: 1,755 shapes on 394 nets (release-7 and release-9). 22 of the nets carry a clock gate's `CLK`, which the global
   router takes as a register clock and so routes on every layer, and 1,058 shapes lie beside the nets' own pins.
   Guides cut to the cells (cl-1) stopped the router, and guides lifted to met3 and met4 (cl-2) gave 1,900 shapes
   (runs/, record clock-layers). Clock gates hung on leaves of their own (cl-3) left no gate on a net above the
   leaves, but the global route kept long met1 and met2 guides on as many nets (runs/, record clock-layers-3).
-- A wire-dense patch of the time-surface write logic in the centre channel (record release-6) costs release-6 three
-  antenna rounds of about an hour each in the route stage. A congestion screen at placement (screen-1) moved it and
-  made the global route fail, so it is not in the flow.
-- Release 1.0: `make signoff` from an empty build folder, then `signoff run --release`, is not made. Run release-8
-  (commit a4b4552, one antenna round in the route stage) started so from an empty folder on 24 December at 23:35
-  UTC. Its stages up to the global route equal release-6's, and its route stage took 3 h 21 min in place of
-  4 h 41 min, but its ECO stage's route and first antenna round each ran to their pass bound with violations left,
-  and the session ended in that stage (runs/, record release-8). Its build folder, with the routed database, is kept
-  for a later session.
+- A wire-dense patch of the time-surface write logic in the centre channel (records release-6 and release-9) costs
+  three antenna rounds of 34 to 72 minutes each in the route stage (release-9: 2 h 36 min of its 3 h 53 min), while
+  the ECO stage's own route clears what they leave in minutes. A congestion screen at placement (screen-1) moved it
+  and made the global route fail, so it is not in the flow.
+- Release: release-9 is the first run from an empty build folder to pass sign-off and the release bars. The clock-layer
+  rule still misses, after three attempts (cl-1, cl-2, cl-3), so no release has been declared free of misses. The
+  release-9 database is not kept in the repository; `make signoff` at aa2a4e4 or later rebuilds it, taking about 6 h
+  on a 15-core machine.
