@@ -12,11 +12,12 @@ own floorplan, power-grid, scan, clock-tree and repair hooks.
 
 *Routed block of run release-9 (record release-9), drawn by `make picture-routed` (scripts/layout_picture.py) from the flow's final DEF. Purple: SRAMs; blue: logic; grey: signal metal; orange: met4 and met5 straps.*
 
-Run release-9 (`make signoff` from an empty build folder at commit aa2a4e4; runs/, record release-9) ends with
+Run release-9 (`make signoff` from an empty build folder, whose stages ran with the content of commit aa2a4e4;
+runs/, record release-9) ends with
 **SIGNOFF PASS**: every check of the `signoff` command passes, with each supply fed only at the two ends of every
 met5 strap, and of the project's own checks only clock layers misses (1,755 shapes). Its figures equal release-7's
-but for the supply drop, now 0.58%, and the ECO stage's one extra sizing for the SRAM read-data budget. `signoff run --release`
-on the same database also passes (SIGNOFF PASS with the release bars). The clock-layer miss is listed below, so the
+but for the supply drop, now 0.58%, and the ECO stage's one extra sizing for the SRAM read-data budget.
+`signoff run --release` on the same database also passes (SIGNOFF PASS with the release bars). The clock-layer miss is listed below, so the
 block goes to the chip with that miss named.
 
 ## Targets and results
