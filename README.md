@@ -127,8 +127,8 @@ Closed (the history up to release-2 is in runs/history.rst):
   `make sram-read-margin` time the read data 3 ns after the clock edge at ss; worst +0.123 ns on release-9, and read
   data at 6 ns is refused (`make sram-read-margin-fails`).
 - CI (`make ci`) passed on a clean clone of 4df13ad with an empty HOME (40 minutes at low priority beside a
-  sign-off run), and the project's CI passed on 88c4905. `bash .ci/run` passed on a clean clone of ab30faf with an empty HOME (33 min,
-  at low priority beside the route of release-9).
+  sign-off run), and the project's CI passed on 88c4905. `bash .ci/run` passed on a clean clone of a52b687 with an empty HOME (27 min);
+  the later commits change only the README.
 
 Open, each own check in signoff/pending with its figure:
 
