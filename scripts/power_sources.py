@@ -2,6 +2,8 @@
 
 The chip reaches the met5 straps only at the die's west and east edges, so each strap gets one feed point at each
 end, half a strap width in from the edge. Prints the [power] sources lines of the sign-off configuration.
+
+Run: openroad -python -exit scripts/power_sources.py build/flow/results/sky130hd/stanger_et/base/2_floorplan.odb
 """
 import argparse
 import sys
@@ -40,7 +42,7 @@ def main():
     block = database.getChip().getBlock()
     unit = block.getDbUnitsPerMicron()
 
-        for net_name in NETS:
+    for net_name in NETS:
         points = []
         for box in straps(block, net_name):
             inset = (box.yMax() - box.yMin()) / 2
