@@ -107,10 +107,13 @@ proc ::eco_changed_nets {before} {
 
 # the router can stop at its start with DRT-1231 on a pin of a net that the round did not touch, whose old wire
 # blocks the new access; that net's wire is destroyed too and the route started again
-proc ::eco_detailed_route {} {
+proc ::eco_detailed_route {{report ""}} {
+    if {$report eq ""} {
+        set report $::eco_drc
+    }
     set passes [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::eco_drc -verbose 1 {*}$passes} message]} {
+        if {![catch {detailed_route -output_drc $report -verbose 1 {*}$passes} message]} {
             break
         }
         if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
@@ -129,7 +132,7 @@ proc ::eco_detailed_route {} {
         puts "eco: DRT-1231 at $pin_name, the wire of [$net getName] destroyed, routing again"
         odb::dbWire_destroy [$net getWire]
     }
-    set handle [open $::eco_drc]
+    set handle [open $report]
     set violations [regexp -all -line {^violation type:} [read $handle]]
     close $handle
     puts "eco FIGURE detailed_route_violations $violations"
@@ -341,7 +344,12 @@ proc ::eco_delay_early_macro_clocks {clock_name lead cell_name} {
         [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}]]
 }
 
-::eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
+# clock nets above the leaves on met3 and met4 first, so that the round times the clock wires that remain
+source [file join [file dirname [info script]] clock_route.tcl]
+::clock_route $::env(RESULTS_DIR)/5_2_route.odb {} clock_route
+write_db $::env(RESULTS_DIR)/5_2_clock.odb
+
+::eco_extract $::env(RESULTS_DIR)/5_2_clock.odb $::env(RESULTS_DIR)/5_2_clock.spef
 ::eco_figures before
 
 set before [::eco_snapshot]
@@ -412,6 +420,11 @@ foreach net [::eco_changed_nets $before] {
 puts "eco FIGURE wires_cleared_after_global_route $kept"
 global_connect
 ::eco_detailed_route
+
+# trunk nets that the round changed (a delay cell ahead of an SRAM's leaf driver) or that its route took below
+# met3 go back to met3 and met4
+write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
+::clock_route $::env(RESULTS_DIR)/5_2_eco_routed.odb --offending clock_repair
 
 # antennas on the new wires: the flow's rounds, with their diodes legalized under the padding
 set ::env(ANTENNA_ROUNDS) $::env(ECO_ANTENNA_ROUNDS)
