@@ -4,9 +4,10 @@
 # buffer's li1 pins through met1 and met2 runs outside the cell (1,755 such shapes on release-9). So the route goes
 # in two passes. The first has the block's range set to met3 and met4 while only the trunk nets and the nets on met3
 # over their cells have no wire: the router then climbs from each pin to met3 on a via stack over the access point,
-# and the other nets' met3 is out of the way. The second pass routes the displaced nets on every layer and clears the
-# first pass's violations. Three passes of the first kind end with some 50 violations; a fourth ran over 20 minutes
-# in one window on release-9's block, so the first pass stops there and the second clears them.
+# and the other nets' met3 is out of the way. It runs in a session of its own, and the trunk wires come back through
+# DEF. The second pass routes the displaced nets on every layer and clears the first pass's violations. Three passes
+# of the first kind end with some 50 violations; a fourth ran over 20 minutes in one window on release-9's block, so
+# the first pass stops there and the second clears them.
 
 set ::clock_route_dir [file dirname [info script]]
 
@@ -125,11 +126,29 @@ proc ::clock_route {database options label} {
     }
     puts "clock_route FIGURE ${label}_displaced_nets [dict size $stash]"
 
-    set_routing_layers -signal met3-$::env(MAX_ROUTING_LAYER)
-    detailed_route -droute_end_iter $::env(CLOCK_ROUTE_END_ITERATION) -verbose 1 \
-        -output_drc $::env(REPORTS_DIR)/5_2_${label}_drc.rpt
-
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    # the met3-only pass runs in a session of its own: the detailed router takes its layer range from the first
+    # route of a session and keeps it for every later one (in one session the route on every layer that followed
+    # started from 70,219 violations, against 11,303 in a session of its own)
+    set base [file rootname $database]_$label
+    write_db ${base}_in.odb
+    set handle [open ${base}_pass.tcl w]
+    puts $handle "read_db ${base}_in.odb"
+    puts $handle "set_routing_layers -signal met3-$::env(MAX_ROUTING_LAYER)"
+    puts $handle "detailed_route -droute_end_iter $::env(CLOCK_ROUTE_END_ITERATION) -verbose 1 \
+        -output_drc $::env(REPORTS_DIR)/5_2_${label}_drc.rpt"
+    puts $handle "write_def ${base}_pass.def"
+    close $handle
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit ${base}_pass.tcl \
+        > ${base}_pass.log 2>@1
+    set wires [::clock_def_wires ${base}_pass.def $names]
+    set shapes 0
+    foreach name $names {
+        if {![dict exists $wires $name]} {
+            error "clock_route: the met3-only pass left $name without a wire"
+        }
+        incr shapes [::clock_encode_wire [$block findNet $name] [dict get $wires $name]]
+    }
+    puts "clock_route FIGURE ${label}_vias_and_patches $shapes"
     dict for {name guides} $stash {
         set net [$block findNet $name]
         foreach item $guides {
@@ -140,4 +159,97 @@ proc ::clock_route {database options label} {
     }
     global_connect
     ::eco_detailed_route $::env(REPORTS_DIR)/5_2_${label}_all_layers_drc.rpt
+}
+
+
+# the routed wires of the named nets in a DEF file, as the text after ROUTED, one entry a net
+proc ::clock_def_wires {def_file names} {
+    set wanted [dict create]
+    foreach name $names { dict set wanted $name 1 }
+    set wires [dict create]
+    set handle [open $def_file]
+    set in_nets 0
+    set current ""
+    set text ""
+    while {[gets $handle line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^NETS } $line]} { set in_nets 1 }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {$current eq ""} {
+            if {[regexp {^\s*- (\S+)} $line -> name] && [dict exists $wanted $name]} {
+                set current $name
+                set text $line
+            }
+        } else {
+            append text " " $line
+        }
+        if {$current ne "" && [regexp {;\s*$} $line]} {
+            if {![regexp {\+ ROUTED (.*);\s*$} $text -> routed] || [string first "+" $routed] >= 0} {
+                error "clock_route: no plain routing for $current in $def_file"
+            }
+            dict set wires $current $routed
+            set current ""
+        }
+    }
+    close $handle
+    return $wires
+}
+
+# a wire written from DEF routing: each element (ROUTED or NEW) is a path of its own, as a DEF reader encodes it
+proc ::clock_encode_wire {net routed} {
+    set tech [[ord::get_db] getTech]
+    set block [ord::get_db_block]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set shapes 0
+    foreach element [split [regsub -all {\mNEW\M} $routed "\x01"] "\x01"] {
+        set tokens [regexp -all -inline {\S+} $element]
+        set layer [$tech findLayer [lindex $tokens 0]]
+        if {$layer eq "NULL"} { error "clock_route: unknown layer in [$net getName]: $element" }
+        $encoder newPath $layer ROUTED
+        set x ""
+        set y ""
+        set index 1
+        while {$index < [llength $tokens]} {
+            set token [lindex $tokens $index]
+            if {$token eq "("} {
+                set close [lsearch -start $index $tokens ")"]
+                set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
+                if {[lindex $values 0] ne "*"} { set x [lindex $values 0] }
+                if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
+                if {[llength $values] == 3} {
+                    $encoder addPoint $x $y [lindex $values 2]
+                } elseif {[llength $values] == 2} {
+                    $encoder addPoint $x $y
+                } else {
+                    error "clock_route: point not read in [$net getName]: $element"
+                }
+                set index [expr {$close + 1}]
+            } elseif {$token eq "RECT"} {
+                lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
+                $encoder addRect $x1 $y1 $x2 $y2
+                incr shapes
+                set index [expr {$index + 7}]
+            } elseif {[regexp {^[A-Z]+$} $token]} {
+                error "clock_route: $token not read in [$net getName]: $element"
+            } else {
+                set via [$tech findVia $token]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } else {
+                    set via [$block findVia $token]
+                    if {$via eq "NULL"} { error "clock_route: no via $token in [$net getName]" }
+                    $encoder addVia $via
+                }
+                incr shapes
+                incr index
+            }
+        }
+    }
+    $encoder end
+    return $shapes
 }
