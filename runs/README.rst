@@ -129,6 +129,9 @@ Records
   access), cl-1 and cl-2, two attempts at the rule that failed, and the next candidate.
 * ``clock-layers-3.rst``: cl-3, clock gates hung on leaves of their own in the planned tree, judged at global route
   against release-9's files (gates off every net above the leaves, long met1 and met2 guides not fewer, not adopted).
+* ``clock-layers-4.rst``: cl-4, the clock nets above the leaf buffers routed again in the ECO stage with met3 and
+  met4 as the block's range while the signal nets on met3 over their cells make way (0 shapes on release-9's ECO
+  database), and the router's layer range kept for a whole session.
 * ``release-8.rst``: release-8, ``make signoff`` from an empty build folder at commit a4b4552, with one antenna round
   in the route stage.
 * ``release-9.rst``: release-9, ``make signoff`` from an empty build folder (commit aa2a4e4 for the ECO stage and

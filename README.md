@@ -20,6 +20,11 @@ but for the supply drop, now 0.58%, and the ECO stage's one extra sizing for the
 `signoff run --release` on the same database also passes (SIGNOFF PASS with the release bars). The clock-layer miss is listed below, so the
 block goes to the chip with that miss named.
 
+Since release-9 the ECO stage first routes the clock nets above the leaf buffers again on met3 and met4
+(`flow/clock_route.tcl`, from commit 7bcadd7; runs/, record clock-layers-4). On release-9's ECO database that route
+left 0 clock-layer shapes. No sign-off has run on a layout of this ECO stage yet, so every figure on this page is
+still release-9's, made by the flow without it.
+
 ## Targets and results
 
 Figures are from release-9 unless the run column names another. Figures on paths through an SRAM, the power and
