@@ -124,8 +124,6 @@ export ECO_STAGE ?= 1
 # pass ran over 20 minutes, and the route on every layer that follows clears them
 export CLOCK_ROUTE_END_ITERATION = 2
 export ECO_ROUTE_END_ITERATION = 24
-# routes again of the nets named by the violations that such a route leaves
-export ECO_VIOLATION_REROUTES = 2
 export ECO_SETUP_MARGIN = 0.05
 # transitions within 10% of their limit: the flow's extraction read setup within 0.1 ns of sign-off's (runs/, record
 # rc-1), while the 20% of the earlier stages would send nets between 0.8 and 1 ns back to the router

@@ -107,7 +107,10 @@ proc ::eco_changed_nets {before} {
 
 # the router can stop at its start with DRT-1231 on a pin of a net that the round did not touch, whose old wire
 # blocks the new access; that net's wire is destroyed too and the route started again
-proc ::eco_route_once {report} {
+proc ::eco_detailed_route {{report ""}} {
+    if {$report eq ""} {
+        set report $::eco_drc
+    }
     set passes [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route -output_drc $report -verbose 1 {*}$passes} message]} {
@@ -130,38 +133,8 @@ proc ::eco_route_once {report} {
         odb::dbWire_destroy [$net getWire]
     }
     set handle [open $report]
-    set text [read $handle]
+    set violations [regexp -all -line {^violation type:} [read $handle]]
     close $handle
-    return $text
-}
-
-# violations that the route's last passes cannot move (shorts to a rail in the time-surface patch on release-10) are
-# left to a new route of the signal nets that they name, with those nets' wires destroyed
-proc ::eco_detailed_route {{report ""}} {
-    if {$report eq ""} {
-        set report $::eco_drc
-    }
-    for {set reroute 0} {1} {incr reroute} {
-        set text [::eco_route_once $report]
-        set violations [regexp -all -line {^violation type:} $text]
-        if {$violations == 0 || $reroute >= $::env(ECO_VIOLATION_REROUTES)} {
-            break
-        }
-        set names [dict create]
-        foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-            set net [$::eco_block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set names $name $net
-            }
-        }
-        puts "eco: $violations violations left, the wires of [dict size $names] nets destroyed: [dict keys $names]"
-        if {[dict size $names] == 0} {
-            break
-        }
-        dict for {name net} $names {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
     puts "eco FIGURE detailed_route_violations $violations"
 }
 
@@ -456,8 +429,6 @@ write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
 # antennas on the new wires: the flow's rounds, with their diodes legalized under the padding
 set ::env(ANTENNA_ROUNDS) $::env(ECO_ANTENNA_ROUNDS)
 source [file join [file dirname [info script]] antenna_round.tcl]
-# the antenna rounds' routes stop at their bound with what is left; the stage's own route takes it up
-::eco_detailed_route $::env(REPORTS_DIR)/5_2_eco_final_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # the round's result, extracted from a copy of the database in its own session
