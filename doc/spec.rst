@@ -483,12 +483,7 @@ The tree is then balanced by delay, not by level count. Up to eight passes from 
 arrival update at ss with placement parasitics. A node, clock gates included, whose earliest or latest clock pin lies
 outside a band 0.2 ns wide below the first pass's latest pin tries every size of its cell family and keeps the size
 that leaves its pins least outside the band. The sizes of the pass with the smallest spread are kept. Register pins
-stay within 0.20 ns of transition at ss.
-
-The router has one layer range for the whole block and reaches a clock buffer's li1 pins through met1 and met2, so
-the ECO stage routes the clock nets above the leaf buffers again (``flow/clock_route.tcl``). The signal nets with
-met3 over the cells of those nets give up their wires, the clock nets are routed with met3 and met4 as the block's
-range, which leaves only a via stack over each pin, and a route on every layer then restores the signal nets.
+stay within 0.20 ns of transition at ss. Clock nets above the leaf buffers are meant for met3 and met4 only.
 
 Power grid
 ~~~~~~~~~~

@@ -119,9 +119,11 @@ export ECO_ANTENNA_ROUNDS = 3
 # eco-5 needed 21 passes with 702 changed nets (runs/, record route)
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_STAGE ?= 1
-# the stage first routes the clock nets above the leaf buffers again on met3 and met4 (flow/clock_route.tcl); its
-# met3-only pass stops after three passes, which left 54 violations on release-9's block in 4 minutes where a fourth
-# pass ran over 20 minutes, and the route on every layer that follows clears them
+# the stage can first route the clock nets above the leaf buffers again on met3 and met4 (flow/clock_route.tcl).
+# It is off: on release-10 its route on every layer ended with 2 met1 shorts in the time-surface patch that further
+# routes did not clear (runs/, record clock-layers-4). Its met3-only pass stops after three passes, which left 54
+# violations on release-9's block in 4 minutes where a fourth pass ran over 20 minutes
+export CLOCK_ROUTE ?= 0
 export CLOCK_ROUTE_END_ITERATION = 2
 export ECO_ROUTE_END_ITERATION = 24
 export ECO_SETUP_MARGIN = 0.05

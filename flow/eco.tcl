@@ -344,12 +344,17 @@ proc ::eco_delay_early_macro_clocks {clock_name lead cell_name} {
         [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}]]
 }
 
-# clock nets above the leaves on met3 and met4 first, so that the round times the clock wires that remain
-source [file join [file dirname [info script]] clock_route.tcl]
-::clock_route $::env(RESULTS_DIR)/5_2_route.odb {} clock_route
-write_db $::env(RESULTS_DIR)/5_2_clock.odb
+# clock nets above the leaves on met3 and met4 first, so that the round times the clock wires that remain; off
+# unless CLOCK_ROUTE is 1 (see config.mk)
+set ::eco_input $::env(RESULTS_DIR)/5_2_route.odb
+if {$::env(CLOCK_ROUTE) == 1} {
+    source [file join [file dirname [info script]] clock_route.tcl]
+    ::clock_route $::eco_input {} clock_route
+    set ::eco_input $::env(RESULTS_DIR)/5_2_clock.odb
+    write_db $::eco_input
+}
 
-::eco_extract $::env(RESULTS_DIR)/5_2_clock.odb $::env(RESULTS_DIR)/5_2_clock.spef
+::eco_extract $::eco_input [file rootname $::eco_input].spef
 ::eco_figures before
 
 set before [::eco_snapshot]
@@ -423,8 +428,10 @@ global_connect
 
 # trunk nets that the round changed (a delay cell ahead of an SRAM's leaf driver) or that its route took below
 # met3 go back to met3 and met4
-write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
-::clock_route $::env(RESULTS_DIR)/5_2_eco_routed.odb --offending clock_repair
+if {$::env(CLOCK_ROUTE) == 1} {
+    write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
+    ::clock_route $::env(RESULTS_DIR)/5_2_eco_routed.odb --offending clock_repair
+}
 
 # antennas on the new wires: the flow's rounds, with their diodes legalized under the padding
 set ::env(ANTENNA_ROUNDS) $::env(ECO_ANTENNA_ROUNDS)

@@ -20,10 +20,10 @@ but for the supply drop, now 0.58%, and the ECO stage's one extra sizing for the
 `signoff run --release` on the same database also passes (SIGNOFF PASS with the release bars). The clock-layer miss is listed below, so the
 block goes to the chip with that miss named.
 
-Since release-9 the ECO stage first routes the clock nets above the leaf buffers again on met3 and met4
-(`flow/clock_route.tcl`, from commit 7bcadd7; runs/, record clock-layers-4). On release-9's ECO database that route
-left 0 clock-layer shapes. No sign-off has run on a layout of this ECO stage yet, so every figure on this page is
-still release-9's, made by the flow without it.
+Since release-9 the ECO stage has a step that routes the clock nets above the leaf buffers again on met3 and met4
+(`flow/clock_route.tcl`, `CLOCK_ROUTE = 1`; runs/, record clock-layers-4). It is off in the flow, since on release-10
+its route on every layer left two met1 shorts in the time-surface patch, so `make signoff` at this commit runs the
+flow of release-9 and every figure on this page is release-9's.
 
 ## Targets and results
 
@@ -141,12 +141,16 @@ Open, each own check in signoff/pending with its figure:
   router takes as a register clock and so routes on every layer, and 1,058 shapes lie beside the nets' own pins.
   Guides cut to the cells (cl-1) stopped the router, and guides lifted to met3 and met4 (cl-2) gave 1,900 shapes
   (runs/, record clock-layers). Clock gates hung on leaves of their own (cl-3) left no gate on a net above the
-  leaves, but the global route kept long met1 and met2 guides on as many nets (runs/, record clock-layers-3).
+  leaves, but the global route kept long met1 and met2 guides on as many nets (runs/, record clock-layers-3). A route
+  of the clock nets alone with met3 and met4 as the block's range, the signal nets on met3 over their cells moved
+  out of the way (cl-4, `CLOCK_ROUTE = 1`), left 0 shapes on release-9's ECO database, but the route on every layer
+  that restores the moved nets ended with two met1 shorts in the time-surface patch on release-10, and 47 clock nets
+  went back below met3 in the timing round's route, so the step is off (runs/, record clock-layers-4).
 - A wire-dense patch of the time-surface write logic in the centre channel (records release-6 and release-9) costs
   three antenna rounds of 34 to 72 minutes each in the route stage (release-9: 2 h 36 min of its 3 h 53 min), while
   the ECO stage's own route clears what they leave in minutes. A congestion screen at placement (screen-1) moved it
   and made the global route fail, so it is not in the flow.
 - Release: release-9 is the first run from an empty build folder to pass sign-off and the release bars. The clock-layer
-  rule still misses, after three attempts (cl-1, cl-2, cl-3), so no release has been declared free of misses. The
+  rule still misses, after four attempts (cl-1 to cl-4), so no release has been declared free of misses. The
   release-9 database is not kept in the repository; `make signoff` at aa2a4e4 or later rebuilds it, taking about 6 h
   on a 15-core machine.
