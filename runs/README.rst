@@ -131,7 +131,8 @@ Records
   against release-9's files (gates off every net above the leaves, long met1 and met2 guides not fewer, not adopted).
 * ``clock-layers-4.rst``: cl-4, the clock nets above the leaf buffers routed again in the ECO stage with met3 and
   met4 as the block's range while the signal nets on met3 over their cells make way (0 shapes on release-9's ECO
-  database), and the router's layer range kept for a whole session.
+  database), the router's layer range kept for a whole session, and release-10, stopped in the ECO stage with two
+  met1 shorts left in the time-surface patch (the step is off, ``CLOCK_ROUTE = 0``).
 * ``release-8.rst``: release-8, ``make signoff`` from an empty build folder at commit a4b4552, with one antenna round
   in the route stage.
 * ``release-9.rst``: release-9, ``make signoff`` from an empty build folder (commit aa2a4e4 for the ECO stage and
