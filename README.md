@@ -23,7 +23,10 @@ block goes to the chip with that miss named.
 Since release-9 the ECO stage has a step that routes the clock nets above the leaf buffers again on met3 and met4
 (`flow/clock_route.tcl`, `CLOCK_ROUTE = 1`; runs/, record clock-layers-4). It is off in the flow, since on release-10
 its route on every layer left two met1 shorts in the time-surface patch, so `make signoff` at this commit runs the
-flow of release-9 and every figure on this page is release-9's.
+flow of release-9 and every figure on this page is release-9's. `make signoff` at 9bb86e9, started from release-9's
+route-stage database, ran the ECO stage and every later stage again and ended with SIGNOFF PASS; all 95 figures of
+sign-off's report equal release-9's but the RTL simulation's run time, and its own checks gave release-9's figures
+(clock layers 1,755, the one miss; core-clock skew 0.526 ns at ss).
 
 ## Targets and results
 
@@ -132,8 +135,8 @@ Closed (the history up to release-2 is in runs/history.rst):
   `make sram-read-margin` time the read data 3 ns after the clock edge at ss; worst +0.123 ns on release-9, and read
   data at 6 ns is refused (`make sram-read-margin-fails`).
 - CI (`make ci`) passed on a clean clone of 4df13ad with an empty HOME (40 minutes at low priority beside a
-  sign-off run), and the project's CI passed on 88c4905. `bash .ci/run` passed on a clean clone of a52b687 with an empty HOME (27 min);
-  the later commits change only the README.
+  sign-off run), and the project's CI passed on 88c4905. `bash .ci/run` passed on a clean clone of 9bb86e9 with an empty HOME (at low
+  priority beside a sign-off run); the later commits change only the README.
 
 Open, each own check in signoff/pending with its figure:
 
